@@ -1,0 +1,483 @@
+Receive equalizer plan
+======================
+
+The receive equalizer ``rxeq`` takes eight slots of dual-polarization samples
+in every cycle of the 1.125 GHz compute clock ``clk``. It removes the laser
+phase noise against the remote carrier tone, equalizes each slot with a 4x4
+real MIMO filter that decision-directed LMS keeps adapted, and hands 6-bit soft
+values to the FEC decoder. The block is built on ASAP7 in two levels: the
+hardened tile ``rxeq_tile``, placed eight times, and the top ``rxeq``, which
+holds the tone path, the delay-match buffer, the update engine, the capture
+buffer, the AHB-Lite slave and five SRAMs.
+
+This document is the specification. The ports and registers are in
+:doc:`interface`, and the review findings and the tests that close them are in
+:doc:`design_review`. The sizing parameter ``TAPS`` (2 to 4) sets the number of
+taps per filter. Where a number depends on it, it is written with ``T``.
+
+Number formats
+--------------
+
+All values are two's complement unless they are called unsigned. ``x >>> k``
+is an arithmetic shift right (a floor division by ``2**k``), and ``sat_n(x)``
+clamps ``x`` to the range of an ``n``-bit signed number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Meaning of one LSB or rule
+   * - Input sample (XI, XQ, YI, YQ)
+     - 6
+     - ADC code
+   * - Reference ``ref_cos``, ``ref_sin``
+     - 7
+     - 1/63
+   * - Trig table ``C[k]``, ``S[k]``, ``k`` = 0 to 255
+     - 7
+     - ``C[k] = round(63 cos(2 pi k / 256))``, ``S[k] = round(63 sin(2 pi k / 256))``
+   * - De-rotated sample ``d``
+     - 8
+     - 63/32 of an input LSB
+   * - Power term ``p``
+     - 8 (0 to 127)
+     - see Power terms
+   * - Tile coefficient ``c8``
+     - 8
+     - 1/64
+   * - Engine coefficient ``c16``
+     - 16
+     - ``c8 = c16 >>> 8`` (the top byte)
+   * - MIMO sum ``y``
+     - 20
+     - 1/128 of a soft-value LSB
+   * - Soft value
+     - 6
+     - see Slicer
+   * - Error ``e``
+     - 12
+     - 1/128 of a soft-value LSB
+   * - NCO phase, frequency word ``f``, frame step
+     - 20, unsigned
+     - 1/2**20 of a turn; ``f`` is the phase advance per symbol
+   * - Tone filter state ``A``
+     - 25 per component
+     - 1/256 of a mixer output LSB
+
+The trig table never rounds a tie, since no entry of ``63 cos`` or ``63 sin``
+lies within 0.007 of a half. A phase ``ph`` of 20 bits is looked up at index
+``((ph + 2048) >> 12) mod 256``, that is, rounded to the nearest 1/256 turn.
+
+Data flow
+---------
+
+Samples enter on the north edge above the tile that will process them. A word
+is registered at the port, carried west over a north band to the west region,
+written into the delay-match buffer and fed to the tone path. The tone path
+makes one reference phasor per word. The delay buffer releases each word when
+its phasor is ready, and both travel east over pipelines of equal depth, so
+that all eight tiles see the same word and the same phasor in the same cycle.
+Each tile de-rotates its slot, passes its de-rotated samples east, filters,
+slices, and drives its soft values down to the south edge. The update engine
+gathers one slot's tap window and error each cycle and broadcasts one
+coefficient row each cycle.
+
+Slot ``s`` of the word is handled by tile ``s``. A word whose ``smp_valid`` is
+low is carried through the pipeline, but its samples are zero from the delay
+buffer's read register on, its soft values are zero with ``soft_valid`` low,
+and it never advances the NCO, updates the tone filter or updates a
+coefficient.
+
+Tone path
+~~~~~~~~~
+
+The tone path selects one polarization (``TONE_POL``: 0 for X, 1 for Y) and
+forms ``z_s = I_s + j Q_s`` for each slot. The mixing phase of slot ``s`` of
+valid word ``v`` is ``PHI_v + s f``. It is factored into the word phase
+``PHI_v`` and the slot phasors ``w_s``, which hold the table entries at the
+phase ``s f mod 2**20``:
+
+* Slot products: ``u_s = z_s (C_s - j S_s)``, so ``Re u_s = I_s C_s + Q_s S_s``
+  and ``Im u_s = Q_s C_s - I_s S_s``, where ``(C_s, S_s)`` is ``w_s``.
+  ``w_0`` is always ``(63, 0)``.
+* Word sum: ``U = u_0 + ... + u_7`` (16 bits per component, exact).
+* Word mix: ``V = U (C_n - j S_n)`` with ``(C_n, S_n)`` looked up at
+  ``PHI_v``, then ``V' = V >>> 6`` (17 bits per component).
+* Filter, for each component: ``A = A + ((256 V' - A) >>> k)``, with
+  ``k = TONE_SHIFT``. ``A`` is zero after a compute reset.
+* Vectoring of ``(A_re >>> 8, A_im >>> 8)`` to the angle index ``k_ref``, below.
+* Reference: ``ref_cos = C[k_ref]``, ``ref_sin = S[k_ref]``.
+
+The NCO counts valid words ``v`` from 0 after a compute reset, and frames of
+``FRAME_LEN`` valid words from the first of them. ``PHI_0 = 0``. For each later
+valid word, the frame counter ``fcnt`` (16 bits, 0 after reset and at word 0)
+steps as below, and the phase advances by eight symbols plus the frame phase
+step when a new frame begins::
+
+    wrap  = FRAME_LEN != 0 and fcnt + 1 >= FRAME_LEN
+    fcnt  = wrap ? 0 : fcnt + 1            (mod 2**16)
+    PHI_v = PHI_(v-1) + 8 f + (wrap ? FRAME_STEP : 0)   (mod 2**20)
+
+Idle cycles add nothing, so back-to-back frames and gaps inside a frame are
+handled alike. ``FRAME_LEN = 0`` turns the step off.
+
+Vectoring is a CORDIC of ten iterations on 20-bit signed ``x`` and ``y`` and a
+16-bit unsigned angle ``a`` (1/65536 of a turn)::
+
+    x = A_re >>> 8;  y = A_im >>> 8;  a = 0
+    if x < 0:  x = -x;  y = -y;  a = 32768
+    for i in 0 .. 9:
+        if y >= 0:  (x, y, a) = (x + (y >>> i), y - (x >>> i), a + ATAN[i])
+        else:       (x, y, a) = (x - (y >>> i), y + (x >>> i), a - ATAN[i])
+    k_ref = ((a + 128) >> 8) mod 256
+
+with ``ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20``
+(``round(65536 atan(2**-i) / (2 pi))``). Both updates in an iteration use the
+old ``x`` and ``y``, and ``a`` wraps modulo 2**16.
+
+A write to ``NCO_FREQ`` that lands at edge ``E`` is taken over by the slot
+phasors and by the NCO's advance together, at edge ``E + 8``. The slot
+phasors are recomputed one per cycle from a table of their own in the
+meantime, and the words in between still use the old frequency throughout.
+
+Delay-match buffer
+~~~~~~~~~~~~~~~~~~
+
+Three ``fakeregfile_64x64`` (1R1W) hold 192 bits a word. Every word, valid or
+not, is written, and is read back 12 cycles later, so that it meets its
+reference phasor. The valid bits travel in flops beside the buffer, and the
+read register zeroes the samples of an invalid word. The buffer is never read
+at an address being written.
+
+Tile
+~~~~
+
+De-rotation multiplies each polarization by ``(c - j s)``, where ``c`` and
+``s`` are the reference of the word, with four real products per polarization
+as in the complex-multiply split of *A Novel Dynamically Programmable
+Arithmetic Array (DPAA) Processor for Digital Signal Processing*, Sect. 6,
+Fig. 11::
+
+    dXI = sat8((XI c + XQ s + 16) >>> 5)
+    dXQ = sat8((XQ c - XI s + 16) >>> 5)
+
+and the same for ``dYI`` and ``dYQ``. The saturation never acts for codes in
+range, since the largest magnitude is 90.
+
+Power terms are ``pX = min(127, (dXI**2 + dXQ**2 + 64) >> 7)`` and the same for
+``pY``. They are used alike by the MIMO, the gather and the update.
+
+The tap window of slot ``s`` holds ``x_j`` for ``j = 0 .. 4T+1``:
+``x_(4t+i)`` is input ``i`` (0 to 3 for dXI, dXQ, dYI, dYQ) of slot ``s - t``
+for tap ``t = 0 .. T-1``, then ``x_(4T) = pX`` and ``x_(4T+1) = pY`` of slot
+``s``. Where ``s - t`` is negative, the value comes from slot ``8 + s - t`` of
+the last valid word before the current one, and is zero when no valid word has
+been accepted since the compute reset. Coefficient ``j`` of a row multiplies
+``x_j``.
+
+Each output ``o`` (0 to 3 for XI, XQ, YI, YQ) is::
+
+    y_o = sum over j of c8[o][j] x_j          (20 bits, exact)
+
+The slicer rounds and decides per output::
+
+    q    = y >>> 7, and q + 1 where the remainder (y mod 128) is above 64,
+           or is 64 and q is odd                (round half to even)
+    soft = sat6(q)
+    dec  = -24 for soft < -16, -8 for soft < 0, 8 for soft < 16, else 24
+    e    = sat12(y - 128 dec)
+
+``soft_data`` carries ``soft`` for a valid word and zero for an invalid one.
+The error is computed for every word.
+
+Neighbor chain and wrap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain carries ``T - 1`` lanes of four de-rotated samples and a valid bit.
+Each tile registers its own de-rotated sample into east lane 1, captures west
+lane ``k`` into west register ``k`` and drives east lane ``k + 1`` from west
+register ``k``. Lane ``k`` therefore arrives ``k`` cycles after lane 1 left,
+and each tile delays its own sample and earlier lanes to the last lane.
+
+Every west lane has a wrap register in series before its west register. It
+loads the lane when the lane's valid bit is high, and is cleared by reset. The
+strap ``first_slot``, high only on tile 0, makes the west register take the
+wrap register rather than the lane. At the edge at which every other tile
+captures the current word's neighbors, tile 0 captures the last valid word's
+slots 7 down to ``9 - T``, and its east lanes pass them on to tiles 1 to
+``T - 2``. The valid bit of every lane is the current word's. The path from
+tile 7's east registers to tile 0's wrap registers crosses the block in one
+cycle with only repeaters on it.
+
+Update engine
+~~~~~~~~~~~~~
+
+The engine holds ``c16[o][j]`` for four rows of ``4T + 2`` coefficients. Its
+cycle counter ``n`` is 0 at the first running edge after a compute reset (see
+Resets) and steps at every edge after it. At each edge it does three things:
+
+* Broadcast: it sends row ``r = n mod 4`` as ``c16 >>> 8`` of the values held
+  just before the edge. Each tile writes the row into its own copy three
+  edges later.
+* Request: it asks slot ``s = (n div 4) mod 8`` for row ``r``. A slot is asked
+  for four rows in a row. At the first of them (``r = 0``, edge ``g0``) the
+  tile captures the tap window of the word then in its window stage, and four
+  edges later that word's four errors. The four requests of the group all use
+  that word, whose soft values leave the tile at edge ``g0 + 6``, each with the
+  error of its own row.
+* Write: the request issued at edge ``g`` writes its row at edge ``g + 13``::
+
+      c16[r][j] = sat16(c16[r][j] - rnd(e x_j, MU))
+
+  where ``rnd(p, m) = p`` for ``m = 0`` and otherwise
+  ``sign(p) ((|p| + 2**(m-1)) >> m)``, which rounds to nearest with ties away
+  from zero. The write takes place only when the gathered word is valid and
+  ``ADAPT_EN`` is set, both as held just before edge ``g + 13``. ``MU`` is read
+  as held just before edge ``g + 12``.
+
+A coefficient preload of row ``r`` that lands at edge ``P`` writes its
+coefficient at ``P``, and drops every update of row ``r`` issued at edges
+``P - 13`` to ``P - 1``, including one that would write at ``P``. Updates of
+other rows are not affected. A readback that lands at edge ``P`` returns the
+value held just before ``P``.
+
+After a compute reset, ``c16[o][4t+i]`` is 16384 (``c8 = 64``) where ``t = 0``
+and ``i = o``, and zero elsewhere. Each tile's copy takes the same values in
+reset, so that a tile filters as the identity until the first broadcast.
+
+Capture buffer
+~~~~~~~~~~~~~~
+
+Two ``fakeram_256x64`` (single port) form 256 entries of 128 bits. A start
+written to ``CAP_CTRL`` that lands at edge ``E`` fills entry ``i`` with the
+source as registered at edge ``E + i``, for ``i`` = 0 to 255, whether the word
+there is valid or not. The sources and entry formats are given with
+``CAP_CTRL`` in :doc:`interface`. While a capture runs the buffer cannot be
+read, and a read of ``CAP_RDDATA`` gets an ERROR response.
+
+Pipeline and latency
+--------------------
+
+A word presented with ``smp_valid`` high is captured at the port at edge ``p``.
+The table gives the edge at which each stage registers it. The latency from the
+delay buffer's read address register (edge ``p + 14``) to the soft-value port
+is ``9 + T`` cycles, 12 at ``T = 3``, against the limit of 15. The latency from
+port to port is ``L = 23 + T`` cycles: ``soft_data`` shows the word's result
+after edge ``p + L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Stage
+   * - p
+     - north band
+     - port register
+   * - p + 1
+     - north band, middle
+     - westward transport
+   * - p + 2
+     - west region
+     - input register (feeds the buffer write at p + 3 and the tone path)
+   * - p + 3
+     - tone path
+     - slot products (reads ``TONE_POL`` and ``w_s``), NCO phase step (reads
+       ``f``, ``FRAME_LEN``, ``FRAME_STEP``)
+   * - p + 4, p + 5
+     - tone path
+     - word sum; NCO table lookup
+   * - p + 6, p + 7
+     - tone path
+     - word mix products, ``V'``
+   * - p + 8
+     - tone path
+     - filter (reads ``TONE_SHIFT``)
+   * - p + 9 to p + 14
+     - tone path
+     - CORDIC pre-rotation, then two iterations a stage
+   * - p + 14
+     - west region
+     - delay buffer read address
+   * - p + 15
+     - tone path; SRAM
+     - angle index ``k_ref``; read data
+   * - p + 16
+     - west region
+     - read register (invalid words zeroed); reference register
+   * - p + 17
+     - north band, middle
+     - eastward transport of samples and reference
+   * - p + 18
+     - tile
+     - input registers
+   * - p + 19, p + 20
+     - tile
+     - de-rotation products; de-rotated sample (east lane 1)
+   * - p + 21
+     - tile
+     - west register of lane 1, wrap register of lane 1, power terms
+   * - p + 20 + k
+     - tile
+     - west register of lane ``k``
+   * - p + 19 + T
+     - tile
+     - tap window aligned (window stage)
+   * - p + 20 + T
+     - tile
+     - MIMO products (read the tile's coefficient copy)
+   * - p + 21 + T, p + 22 + T
+     - tile
+     - partial sums, output sums ``y``
+   * - p + 23 + T
+     - tile
+     - soft values, decisions and errors (drive ``soft_*``)
+
+A register read by a stage is taken as it is held just before the stage's
+edge, so a setting that lands at edge ``E`` applies to the stages at edges
+``E + 1`` and later.
+
+The update loop, from the engine's request at edge ``g``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - g
+     - request register in the engine (``gat_sel``, ``gat_row``)
+   * - g + 1, g + 2
+     - transport; tile input register
+   * - g + 3
+     - tile captures the tap window (first request of a group)
+   * - g + 7
+     - tile captures the errors (first request of a group)
+   * - g + 8
+     - tile's gather output register
+   * - g + 9, g + 10
+     - westward gather reduction; engine input register
+   * - g + 11, g + 12
+     - products ``e x_j``; rounding (reads ``MU``)
+   * - g + 13
+     - write (reads ``ADAPT_EN``)
+
+The broadcast at edge ``b`` reaches the tile's input register at ``b + 2`` and
+its coefficient copy at ``b + 3``.
+
+Resets
+------
+
+Both resets are active low. Every register behind them uses a synchronous
+reset, since no ASAP7 scan flop has an asynchronous one. Only the
+synchronizer flops are off the scan chains.
+
+``rst_n`` resets the compute side. It is asserted asynchronously and released
+through a two-flop synchronizer in the west region, followed by a reset
+pipeline to the north band and the tiles. Let ``k`` be the first ``clk`` edge
+after ``rst_n`` rises. Every compute-side register is held at its reset value
+at each edge up to ``k + 3`` and runs from edge ``k + 4``. Edge ``k + 4`` is
+cycle ``n = 0`` of the update engine, and a word presented with ``smp_valid``
+high at edge ``k + 4`` is accepted. In silicon, where ``rst_n`` rises within
+the synchronizer's setup window, ``k`` is that edge or the next, and the whole
+schedule moves with it. Behaviour is guaranteed from the later one.
+
+While ``rst_n`` is low, ``soft_valid`` falls within three edges, words are not
+accepted, and every setting returns to its reset value. ``rst_n`` must stay low
+for at least 12 ``clk`` cycles and at least 4 ``hclk`` cycles, whichever is
+longer. That covers the synchronizer, the reset pipeline, and one handshake
+round trip in the fabric domain.
+
+``hresetn`` resets the fabric side (the AHB-Lite slave and its half of the
+crossings). AHB allows it to be asserted at any time and releases it
+synchronously to ``hclk``. It passes through two ``hclk`` flops, and the
+fabric side's reset is active while both ``hresetn`` and the synchronized copy
+are low, so that assertion acts two edges later at an ``hclk`` edge and
+release acts at once. An address phase at the first ``hclk`` edge at which
+``hresetn`` is high is accepted. ``hresetn`` must stay low for at least 4
+``hclk`` cycles, which also covers 3 ``clk`` cycles for the compute side to
+see it. A fabric reset alone leaves the compute side running with its
+settings.
+
+Each domain's reset state is synchronized into the other. A transfer that is
+cut by either reset is abandoned on both sides and never replayed. The write
+of such a transfer may or may not have landed. The details are in
+:doc:`interface`.
+
+Clocks
+------
+
+``clk`` (888.889 ps) and ``hclk`` (2.5 ns) are asynchronous. The port budgets
+count from the mean arrival of ``clk`` at the block's port registers, at each
+corner: the integrator balances the front end's and the decoder's clocks to
+the insertion published in :doc:`integration` for each corner. Under that
+reference the 400 ps output budget leaves 462 ps for clock-to-output and the
+path to the pin, and the 0 ps minimum input delay needs no padding. The
+insertion itself is limited to 350 ps from the tile's clock pin and 595 ps
+from the ``clk`` port to any flop, with 80 ps of skew within a tile and
+100 ps across the block.
+
+``clk`` enters on the west edge and runs as a designed trunk in the north band
+to the top's registers, the SRAMs and each tile's clock pin, which is in the
+middle of the tile's north edge. The top's registers are balanced to the
+tiles' measured latency, about 245 ps from the port to each tile pin.
+``hclk`` reaches only the west region.
+
+Crossings between ``clk`` and ``hclk`` go through ``rxeq_sync`` and a
+four-phase handshake whose data is held while it is in flight. Their timing is
+bounded by ``set_max_delay`` of one compute period, with their hold checks
+removed.
+
+Floorplan
+---------
+
+The block is a strip of about 5:1 with its long edges north and south. From
+west to east: the west region, tiles 0 to 7 in slot order, all in R0, and a
+narrow strip east of tile 7 where the wrap lanes turn up to M6. The west
+region holds the AHB slave with the clock and reset entry on the west edge,
+the two capture SRAMs stacked north to south beside it, the update engine, the
+tone path and the three delay SRAMs. A north band of a few rows runs the full
+length above the tiles with the sample port registers, the transport registers
+and the repeaters of the east-west buses. A south band of a few rows under the
+tiles holds the soft-value port buffers. The channels between tiles are about
+1 to 2 um wide and hold no cells.
+
+The tile routes M1 to M5 and has its power pins on M5. The top routes M1 to M7
+and crosses the tiles on M6 (east-west) and M7, with M6 power straps over the
+tiles at a fixed pitch of about 10 um. M8 and M9 carry the top's power grid.
+The tile's west lane inputs and scan inputs sit on M4 at the same offsets as
+its east lane outputs and scan outputs.
+
+Utilization is measured after placement and before the clock tree. In the tile
+it is the standard-cell area, taps and buffers included and fill excluded,
+over the tile's core area, with a target of 58%. At the top it is the top's own
+standard cells plus the five SRAMs over the top's core area less the eight tile
+footprints, with a target of 53%. At the planned sizes (0.105 um2 a cell,
+26,000 cells a tile, 22,000 at the top, 2,106 um2 of SRAM), the targets and
+the 5:1 aspect give a block of about 480 x 96 um, tiles of about 52 x 91 um
+and a west region about 50 um wide. The sizes are derived again from the
+first synthesis in :doc:`../runs/README`, and the outline is fixed at RTL
+freeze.
+
+Scan and test
+-------------
+
+Every flop but the synchronizers' is on a scan chain, each chain in one clock
+domain. Each tile has four chains from ``scan_in[3:0]`` on its west edge to
+``scan_out[3:0]`` on its east edge, and the top links them through tiles 0 to
+7 into the block's ``scan_in[3:0]`` and ``scan_out[3:0]``. The top's own flops
+form three ``clk`` chains and one ``hclk`` chain on ``scan_in[7:4]`` and
+``scan_out[7:4]``. Clock gates (``rxeq_icg``) take ``scan_en`` on their test
+enable. In mode ``func`` ``scan_en`` is held at 0, and in mode ``shift`` at 1
+with both clocks at 10 ns.
+
+Verification
+------------
+
+The reference model (``tb/rxeq_model.sv``) follows this document cycle by
+cycle at the points where state is read or written: the port, the NCO and
+filter, the tile's coefficient copies, the update engine and the capture
+buffer. The testbench (``tb/rxeq_tb.sv``) drives the ports and compares
+``soft_valid`` and ``soft_data`` with the model bit for bit in every cycle,
+and AHB read data wherever the result is defined. Its runs are listed in
+:doc:`verification`.
