@@ -1,0 +1,74 @@
+// North band transport
+
+module rxeq_transport #(
+  parameter int TAPS = rxeq_pkg::TAPS
+) (
+  input  logic                         clk,
+
+  // Broadcast
+  input  logic [1:0]                   bc_row,
+  input  logic [8*(4*TAPS+2)-1:0]      bc_data,
+  output logic [1:0]                   cup_row,
+  output logic [8*(4*TAPS+2)-1:0]      cup_data,
+
+  // Gather request
+  input  logic [2:0]                   rq_slot,
+  input  logic [1:0]                   rq_row,
+  input  logic                         rq_on,
+  output logic [7:0]                   gat_sel,
+  output logic [1:0]                   gat_row,
+
+  // Gather reduction
+  input  logic [8*(32*TAPS+29)-1:0]    tile_gat_data,
+  output logic [32*TAPS+28:0]          gat_in,
+
+  // Eastward samples and reference
+  input  logic                         rd_valid,
+  input  logic [191:0]                 rd_data,
+  input  logic [6:0]                   ref_cos,
+  input  logic [6:0]                   ref_sin,
+  output logic                         east_valid,
+  output logic [191:0]                 east_data,
+  output logic [6:0]                   east_cos,
+  output logic [6:0]                   east_sin
+);
+
+  localparam int GW = 32 * TAPS + 29;
+
+  logic [GW-1:0] gathered;
+
+  // Broadcast middle register
+  always_ff @(posedge clk) begin
+    cup_row <= bc_row;
+    cup_data <= bc_data;
+  end
+
+  // Request middle register, slot decoded one-hot
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      gat_sel[s] <= rq_on && (rq_slot == 3'(s));
+    end
+    gat_row <= rq_row;
+  end
+
+  // OR the eight tiles' answers
+  always_comb begin
+    gathered = '0;
+    for (int t = 0; t < 8; t++) begin
+      gathered = gathered | tile_gat_data[GW*t +: GW];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gat_in <= gathered;
+  end
+
+  // Eastward middle register
+  always_ff @(posedge clk) begin
+    east_valid <= rd_valid;
+    east_data <= rd_data;
+    east_cos <= ref_cos;
+    east_sin <= ref_sin;
+  end
+
+endmodule
