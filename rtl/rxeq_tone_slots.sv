@@ -42,15 +42,15 @@ module rxeq_tone_slots (
   // Sum each half of the word
   for (genvar h = 0; h < 2; h++) begin : g_half
     always_ff @(posedge clk) begin
-      half_re[h] <= product_re[4*h] + product_re[4*h+1] + product_re[4*h+2] + product_re[4*h+3];
-      half_im[h] <= product_im[4*h] + product_im[4*h+1] + product_im[4*h+2] + product_im[4*h+3];
+      half_re[h] <= 15'(product_re[4*h]) + 15'(product_re[4*h+1]) + 15'(product_re[4*h+2]) + 15'(product_re[4*h+3]);
+      half_im[h] <= 15'(product_im[4*h]) + 15'(product_im[4*h+1]) + 15'(product_im[4*h+2]) + 15'(product_im[4*h+3]);
     end
   end
 
   // Sum the word
   always_ff @(posedge clk) begin
-    sum_re <= half_re[0] + half_re[1];
-    sum_im <= half_im[0] + half_im[1];
+    sum_re <= 16'(half_re[0]) + 16'(half_re[1]);
+    sum_im <= 16'(half_im[0]) + 16'(half_im[1]);
   end
 
 endmodule
