@@ -77,7 +77,6 @@ module rxeq_trig_rom (
       6'd61: magnitude = {6'd5, 6'd63};
       6'd62: magnitude = {6'd3, 6'd63};
       6'd63: magnitude = {6'd2, 6'd63};
-      default: magnitude = 12'd0;
     endcase
   end
 

@@ -65,7 +65,6 @@ def render(quarter):
     for m, (cos_mag, sin_mag) in enumerate(quarter):
         lines.append(f"      6'd{m}: magnitude = {{6'd{cos_mag}, 6'd{sin_mag}}};")
     lines += [
-        "      default: magnitude = 12'd0;",
         "    endcase",
         "  end",
         "",
