@@ -1,0 +1,39 @@
+# Tools and their recipes
+
+# Programs, versions in tools/README.rst
+SYNTH_TOOL := gatesyn
+PNR_TOOL := /usr/local/bin/laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+
+# Slow-corner libraries for synthesis, LVT first so that it sets the units, macros last
+SYNTH_LIBS = $(foreach vt,$(VT_LIST),$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+             $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Synthesis of one level into $(1)
+define synthesize
+	@mkdir -p $(1)
+	@echo "synth: $(LEVEL) with $(words $(RTL)) sources"
+	@SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(RTL)" \
+	  SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-6]" $(1)/synth.log | sed 's/^/synth: /'
+endef
+
+# The stock layout flow on the router, with stages called by name
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+  SCAN_EXCLUDE=$(CURDIR)/$(BUILD)/synth/scan_exclude.txt
+
+# One layout script in a session of its own: $(1) script, $(2) log
+define layout_script
+	$(PNR_TOOL) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# Equivalence of a netlist to the RTL: $(1) netlist, $(2) folder
+define equivalence
+	@tools/equiv.sh $(LEVEL) $(1) $(BUILD)/synth/stages "$(SYNTH_LIBS)" $(2) $(RTL)
+endef
