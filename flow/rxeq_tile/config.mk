@@ -1,0 +1,35 @@
+# Tile layout settings
+
+export DESIGN_NAME = rxeq_tile
+export PLATFORM = asap7
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/rxeq_tile_func.sdc
+
+# Libraries, LVT first for the flops and the clock tree
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+export TILE_UTILIZATION = 58
+export TILE_ASPECT = 1.75
+export TILE_GROWTH = 3
+export TILE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Scan, four chains from the west edge to the east edge
+export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] clk:scan_in[2]:scan_out[2] clk:scan_in[3]:scan_out[3]
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../common/report_place.tcl
