@@ -11,16 +11,16 @@ module rxeq_nco (
   output logic signed [6:0] mix_sin
 );
 
-  logic        started;
-  logic [15:0] frame_count;
-  logic [19:0] phase;
-  logic [16:0] frame_next;
-  logic        wrap;
-  logic [7:0]  index;
+  logic              started;
+  logic [15:0]       frame_count;
+  logic [19:0]       phase;
+  logic [16:0]       frame_next;
+  logic              wrap;
+  logic [7:0]        index;
   logic signed [6:0] table_cos;
   logic signed [6:0] table_sin;
 
-  // Decide the frame wrap
+  // Decide the frame wrap, comparing in 17 bits so that a count of 65535 still wraps
   assign frame_next = {1'b0, frame_count} + 17'd1;
   assign wrap = (frame_len != 16'd0) && (frame_next >= {1'b0, frame_len});
 
@@ -44,6 +44,7 @@ module rxeq_nco (
     index <= phase[19:12] + {7'd0, phase[11]};
   end
 
+  // Look up the word phasor
   rxeq_trig_rom u_rom (
     .index     (index),
     .cos_value (table_cos),

@@ -116,7 +116,9 @@ module rxeq_tone (
     .state  (filter_im)
   );
 
-  // Vector the filtered tone
+  // Vector the filtered tone. The stages from here to the reference register carry
+  // no reset: they flush from the cleared filter within eight edges, well inside the
+  // shortest rst_n pulse, and then hold C[71], S[71] until the first valid word.
   rxeq_cordic u_cordic (
     .clk         (clk),
     .in_x        (filter_re[24:8]),

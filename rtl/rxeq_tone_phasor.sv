@@ -1,19 +1,19 @@
 // Slot phasors and NCO frequency
 
 module rxeq_tone_phasor (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [19:0] nco_freq,
-  input  logic        nco_freq_land,
-  output logic [19:0] freq,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [19:0]       nco_freq,
+  input  logic              nco_freq_land,
+  output logic [19:0]       freq,
   output logic signed [6:0] slot_cos [1:7],
   output logic signed [6:0] slot_sin [1:7]
 );
 
-  logic        running;
-  logic [2:0]  slot;
-  logic [19:0] slot_phase;
-  logic [7:0]  index;
+  logic              running;
+  logic [2:0]        slot;
+  logic [19:0]       slot_phase;
+  logic [7:0]        index;
   logic signed [6:0] table_cos;
   logic signed [6:0] table_sin;
   logic signed [6:0] next_cos [1:6];
@@ -42,6 +42,7 @@ module rxeq_tone_phasor (
     end
   end
 
+  // Step the slot phase by f
   always_ff @(posedge clk) begin
     if (nco_freq_land) begin
       slot_phase <= nco_freq;
@@ -50,6 +51,7 @@ module rxeq_tone_phasor (
     end
   end
 
+  // Hold slots 1 to 6 until the switch-over
   for (genvar s = 1; s < 7; s++) begin : g_next
     always_ff @(posedge clk) begin
       if (running && slot == 3'(s)) begin
@@ -59,7 +61,8 @@ module rxeq_tone_phasor (
     end
   end
 
-  // Switch every slot and the NCO over together
+  // Switch every slot and the NCO over together. Slot 7 comes straight from the
+  // table, so that the switch falls on the eighth edge after the landing.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       freq <= 20'd0;

@@ -37,6 +37,9 @@ module rxeq_transport #(
 
   logic [GW-1:0] gathered;
 
+  // None of these registers is reset. Each takes its source's reset value one edge
+  // after the source, and rq_on holds every gat_sel low while the engine is in reset.
+
   // Broadcast middle register
   always_ff @(posedge clk) begin
     cup_row <= bc_row;
