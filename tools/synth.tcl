@@ -19,8 +19,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Keep each unit as a module, for counts by unit
-set_keep_hierarchy -all
+# Keep each unit as a module for counts by unit, optimized across the borders
+set_keep_hierarchy -all -across
 
 # Read the design
 read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_FILES)
@@ -35,6 +35,7 @@ set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
+puts "synth: [llength $gates] clock gates kept"
 
 # Build
 synthesize -stages $out/stages
