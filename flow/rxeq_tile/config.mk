@@ -11,7 +11,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# Floorplan
+# Floorplan, sized from the netlist until TILE_CORE (width and height in um) freezes it
 export TILE_UTILIZATION = 58
 export TILE_ASPECT = 1.75
 export TILE_GROWTH = 3
