@@ -108,7 +108,7 @@ counts: $(NETLIST)
 	@python3 scripts/cell_counts.py $(NETLIST) --top $(LEVEL) \
 	  --title "$(LEVEL), TAPS $(or $(TAPS),$(shell sed -n 's/.*TAPS = \([0-9]*\);.*/\1/p' rtl/rxeq_pkg.sv))" \
 	  $(foreach vt,$(VT_LIST),--lef $(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
-	  $(foreach macro,$(MACROS),--lef $(LEF_DIR)/$(macro).lef) \
+	  $(foreach macro,$(MACROS),--lef $(LEF_DIR)/$(macro).lef) $(foreach block,$(BLOCKS),--block $(block)) \
 	  $(if $(wildcard $(BUILD)/place.def),--def $(BUILD)/place.def) | tee $(BUILD)/counts.txt
 
 # Floorplan and scan targets held against the placed tile

@@ -85,6 +85,7 @@ def main():
     parser.add_argument("--def", dest="placed", help="placed layout, counted by the same units")
     parser.add_argument("--exclude-module", help="module whose flops stay off the scan chains")
     parser.add_argument("--exclude-list", help="file for the flat names of those flops")
+    parser.add_argument("--block", action="append", default=[], help="hardened block, counted apart")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
@@ -97,11 +98,16 @@ def main():
     rows = collections.OrderedDict()
     owner = {}
     own = f"{args.top} (own)"
+    blocks = collections.Counter(cell for cell, name in modules[args.top] if cell in args.block)
     for cell, name in modules[args.top]:
+        if cell in args.block:
+            continue
         key = f"{unit_name(cell)} {name}" if cell in modules else own
         rows.setdefault(key, collections.Counter())
         owner[name] = key
     for cell, name in modules[args.top]:
+        if cell in args.block:
+            continue
         def visit(leaf, path, key=owner[name]):
             rows[key]["cells"] += 1
             rows[key]["flops"] += is_flop(leaf)
@@ -115,6 +121,8 @@ def main():
     if args.placed:
         added = "added in layout"
         for name, master in read_placed(args.placed).items():
+            if master in args.block:
+                continue
             head = name.split("/")[0]
             key = owner.get(head) if "/" in name or owner.get(head) == own else None
             key = key or added
@@ -149,6 +157,8 @@ def main():
     if args.placed:
         line += f"{total['placed']:>9}{total['placed_area']:>12.1f}"
     lines.append(line)
+    for block, count in blocks.items():
+        lines.append(f"{count} hardened {block} blocks, counted at their own level")
     print("\n".join(lines))
 
 
