@@ -22,8 +22,9 @@ set_design_rules -same_polarity
 # Keep each unit as a module for counts by unit, optimized across the borders
 set_keep_hierarchy -all -across
 
-# Read the design
-read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_FILES)
+# Read the design, hardened blocks as black boxes
+set boxes [lmap block $::env(SYNTH_BLOCKS) { list -blackbox $block }]
+read_rtl -top $top -ignore_assertions {*}[concat {*}$boxes] {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Aim 5% past the layout's late derate, for the scan flops and the repair that the estimate does not see

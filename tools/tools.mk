@@ -15,7 +15,7 @@ define synthesize
 	@mkdir -p $(1)
 	@echo "synth: $(LEVEL) with $(words $(RTL)) sources"
 	@SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
-	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(RTL)" \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(RTL)" SYNTH_BLOCKS="$(BLOCKS)" \
 	  SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
