@@ -101,7 +101,7 @@ module rxeq_ahb #(
   // Data phase of a handshake transfer, before its response starts
   assign waiting = !ahb_readyout && !ahb_resp;
 
-  // Response and handshake
+  // Response and handshake. A handshake transfer waits with ahb_readyout and ahb_resp both low. An ERROR holds ahb_resp high for one cycle with ahb_readyout low and one with it high.
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       ahb_readyout <= 1'b1;
@@ -125,7 +125,9 @@ module rxeq_ahb #(
       req <= 1'b0;
       ahb_readyout <= !cross_error;
       ahb_resp <= cross_error;
-      ahb_rdata <= cross_rdata;
+      if (!cross_write) begin
+        ahb_rdata <= cross_rdata;
+      end
     end else if (!req && !ack_seen) begin
       req <= 1'b1;
     end
@@ -139,6 +141,7 @@ module rxeq_ahb #(
     end
   end
 
+  // Take the write data until req rises, as the master holds it through the wait states
   always_ff @(posedge hclk) begin
     if (waiting && !req && cross_write) begin
       cross_wdata <= ahb_wdata;
