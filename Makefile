@@ -64,10 +64,10 @@ $(NETLIST): $(BUILD)/synth.sha
 synth: $(NETLIST)
 
 # Floorplan: outline, pins, scan flops, taps and power grid
-$(BUILD)/floorplan.sha: FORCE
+$(BUILD)/floorplan.sha: FORCE $(NETLIST)
 	$(call stamp,$(NETLIST) $(LAYOUT),$(DONT_USE))
 
-$(BUILD)/floorplan.def: $(NETLIST) $(BUILD)/floorplan.sha
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.sha
 	@echo "floorplan: $(LEVEL)"
 	@rm -rf $(BUILD)/orfs && mkdir -p $(ORFS_RESULTS) $(BUILD)/logs
 	@cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
@@ -79,10 +79,10 @@ $(BUILD)/floorplan.def: $(NETLIST) $(BUILD)/floorplan.sha
 floorplan: $(BUILD)/floorplan.def
 
 # Global placement, with the chains stitched after a first rough pass
-$(BUILD)/gplace.sha: FORCE
+$(BUILD)/gplace.sha: FORCE $(BUILD)/floorplan.def
 	$(call stamp,$(BUILD)/floorplan.def $(LAYOUT))
 
-$(BUILD)/gplace.def: $(BUILD)/floorplan.def $(BUILD)/gplace.sha
+$(BUILD)/gplace.def: $(BUILD)/gplace.sha
 	@echo "gplace: $(LEVEL)"
 	@$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(BUILD)/logs/gplace.log 2>&1 || { tail -30 $(BUILD)/logs/gplace.log; exit 1; }
 	@grep -hE "^scan:" $(ORFS_LOGS)/3_*.log || true
@@ -91,10 +91,10 @@ $(BUILD)/gplace.def: $(BUILD)/floorplan.def $(BUILD)/gplace.sha
 gplace: $(BUILD)/gplace.def
 
 # Repair and detailed placement
-$(BUILD)/place.sha: FORCE
+$(BUILD)/place.sha: FORCE $(BUILD)/gplace.def
 	$(call stamp,$(BUILD)/gplace.def $(LAYOUT))
 
-$(BUILD)/place.def: $(BUILD)/gplace.def $(BUILD)/place.sha
+$(BUILD)/place.def: $(BUILD)/place.sha
 	@echo "place: $(LEVEL)"
 	@$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(BUILD)/logs/place.log 2>&1 || { tail -30 $(BUILD)/logs/place.log; exit 1; }
 	@LAYOUT_DB=$(ORFS_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(call layout_script,scripts/write_def.tcl,$(BUILD)/logs/place_def.log)
