@@ -336,9 +336,9 @@ meet a given word writes it while ``smp_valid`` is low or accepts the window.
 
 A write lands at edge ``c1 + 2``: the register holds the new value after that
 edge. A read lands at the same edge and returns the value held just before it.
-``NCO_FREQ`` then takes eight more edges to act, as :doc:`plan` states. A read
-of ``CAP_RDDATA`` holds ``ack`` back two more edges while the SRAM is read,
-which moves only the later steps.
+``NCO_FREQ`` then takes eight more edges to act, as :doc:`plan` states. Every read
+of ``CAP_RDDATA``, served or refused, holds ``ack`` back two more edges
+(``ack`` rises at ``c1 + 4``), which moves only the later steps.
 
 The fabric side answers ``STATUS`` and every ERROR without a handshake:
 OKAY with no wait state, or ERROR in two cycles (``ahb_readyout`` low then high,
@@ -366,6 +366,14 @@ Requests on one resource
        and the capture goes on.
    * - A start written while a capture is running
      - The capture begins again at entry 0 with the new settings.
+   * - Which accesses see a capture running
+     - With the start landing at ``E``, accesses that land at ``E + 1`` to
+       ``E + 256`` read ``CAP_STATUS`` as 1, and a ``CAP_RDDATA`` read among
+       them gets ERROR and leaves ``CAP_RDADDR`` as it was. A read that lands
+       at ``E + 257`` or later returns the captured data.
+   * - ``CAP_CTRL`` written without start while a capture is running
+     - The capture goes on, and the entries written after the landing edge
+       take the new source and group.
    * - ``CAP_RDDATA`` reads
      - One at a time, in order, since the bus has one transfer outstanding.
    * - Access to a compute-side address while the compute side is in reset
