@@ -36,7 +36,7 @@ ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/$(LEVEL)/base
 NETLIST := $(BUILD)/synth/$(LEVEL).v
 LAYOUT := flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/*.tcl) $(wildcard flow/common/*.tcl) $(SDC)
 
-.PHONY: all synth floorplan gplace place counts check-floorplan check-layout ci-flow equiv lint bench ci clean FORCE
+.PHONY: all synth floorplan gplace place image counts check-floorplan check-layout ci-flow equiv lint bench ci clean FORCE
 all: place counts
 
 # Rewrite a stamp only when the hashes of its inputs or settings change, so that a stage reruns on content alone
@@ -103,12 +103,22 @@ $(BUILD)/place.def: $(BUILD)/place.sha
 
 place: $(BUILD)/place.def
 
+# Picture of the placement, drawn by OpenROAD from the DEF
+IMAGE_LEFS = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) $(wildcard $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef))
+$(BUILD)/place.png: $(BUILD)/place.def
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1 || { tail -20 $(BUILD)/logs/image.log; exit 1; }
+	@echo "image: $@"
+
+image: $(BUILD)/place.png
+
 # Cell counts by unit, from the netlist and from the latest placement
 counts: $(NETLIST)
 	@python3 scripts/cell_counts.py $(NETLIST) --top $(LEVEL) \
 	  --title "$(LEVEL), TAPS $(or $(TAPS),$(shell sed -n 's/.*TAPS = \([0-9]*\);.*/\1/p' rtl/rxeq_pkg.sv))" \
 	  $(foreach vt,$(VT_LIST),--lef $(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
-	  $(foreach macro,$(MACROS),--lef $(LEF_DIR)/$(macro).lef) $(foreach block,$(BLOCKS),--block $(block)) \
+	  $(foreach macro,$(MACROS),--lef $(LEF_DIR)/$(macro).lef) $(foreach block,$(BLOCKS),--block $(block)=build/$(block)$(if $(TAPS),_taps$(TAPS))/synth/$(block).v) \
 	  $(if $(wildcard $(BUILD)/place.def),--def $(BUILD)/place.def) | tee $(BUILD)/counts.txt
 
 # Floorplan and scan targets held against the placed tile

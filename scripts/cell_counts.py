@@ -4,6 +4,7 @@
 import argparse
 import collections
 import gzip
+import os
 import re
 import sys
 
@@ -85,10 +86,13 @@ def main():
     parser.add_argument("--def", dest="placed", help="placed layout, counted by the same units")
     parser.add_argument("--exclude-module", help="module whose flops stay off the scan chains")
     parser.add_argument("--exclude-list", help="file for the flat names of those flops")
-    parser.add_argument("--block", action="append", default=[], help="hardened block, counted apart")
+    parser.add_argument("--block", action="append", default=[],
+                        help="hardened block, counted apart, as NAME or NAME=NETLIST")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
+    block_netlists = dict(item.split("=", 1) if "=" in item else (item, "") for item in args.block)
+    args.block = list(block_netlists)
     modules = read_netlist(args.netlist)
     if args.top not in modules:
         sys.exit(f"counts: no module {args.top} in {args.netlist}")
@@ -158,7 +162,20 @@ def main():
         line += f"{total['placed']:>9}{total['placed_area']:>12.1f}"
     lines.append(line)
     for block, count in blocks.items():
-        lines.append(f"{count} hardened {block} blocks, counted at their own level")
+        netlist = block_netlists[block]
+        if not netlist or not os.path.exists(netlist):
+            lines.append(f"{count} hardened {block} blocks, counted at their own level")
+            continue
+        inner = read_netlist(netlist)
+        each = collections.Counter()
+        def visit(leaf, path):
+            each["cells"] += 1
+            each["flops"] += is_flop(leaf)
+            each["area"] += areas.get(leaf, 0.0)
+        walk(inner, block, "", visit)
+        lines.append(f"{count} x {block:<29}{count * each['cells']:>8}{count * each['flops']:>8}{count * each['area']:>11.1f}")
+        lines.append(f"{'with the blocks':<34}{total['cells'] + count * each['cells']:>8}"
+                     f"{total['flops'] + count * each['flops']:>8}{total['area'] + count * each['area']:>11.1f}")
     print("\n".join(lines))
 
 
