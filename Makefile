@@ -65,7 +65,7 @@ synth: $(NETLIST)
 
 # Floorplan: outline, pins, scan flops, taps and power grid
 $(BUILD)/floorplan.sha: FORCE $(NETLIST)
-	$(call stamp,$(NETLIST) $(LAYOUT),$(DONT_USE))
+	$(call stamp,$(NETLIST) $(BUILD)/synth/scan_exclude.txt $(LAYOUT),$(DONT_USE))
 
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.sha
 	@echo "floorplan: $(LEVEL)"

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {$name in $skip} {
+  if {[string map {\\ {}} $name] in $skip} {
     incr kept
     continue
   }
