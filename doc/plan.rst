@@ -428,6 +428,50 @@ four-phase handshake whose data is held while it is in flight. Their timing is
 bounded by ``set_max_delay`` of one compute period, with their hold checks
 removed.
 
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile input goes into a flop and every output leaves one, so each of the
+tile's budgets is what the top's part of a block-spanning path leaves over.
+They count from the mean clock arrival at the tile's port registers, and
+862 ps of the period remain after the setup uncertainty. The top's part is
+built from these figures: 65 ps from a top register's clock to its first
+repeater, 0.6 ps/um of repeated M6 in the north band (0.40 ps/um was measured
+at SS with BUFx12f every 80 to 120 um, and the rest covers detours, vias and
+the derate), 15 ps for the entry into the tile, and 20 ps of skew between
+register groups (the block's 100 ps less the tile's 80 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Path outside the tile
+     - Outside (ps)
+     - Budget, min and max (ps)
+   * - ``smp_*``, ``ref_*``, ``cup_*``, ``gat_sel``, ``gat_row``,
+       ``first_slot``
+     - middle register of the north band, up to 240 um away
+     - 65 + 144 + 15 + 20 = 244
+     - input 0, 250
+   * - ``rst_n``, ``scan_en``
+     - reset pipeline in the west region, up to 470 um away
+     - 65 + 282 + 15 + 20 = 382
+     - input 0, 390
+   * - ``gat_data``
+     - 240 um to the OR of eight and its register in the north band
+     - 144 + 60 + 20 + 15 + 20 = 259
+     - output 0, 260
+   * - ``west_*``, ``scan_in``; ``east_*``, ``scan_out``
+     - tile 7 to tile 0, about 500 um of M6, split evenly between the two
+       tiles after the top's 320 ps
+     - 300 + 20 = 320
+     - input 0, 590; output -20, 590 (the east outputs hold 20 ps past the
+       edge for the neighbour's skew)
+   * - ``soft_*``
+     - south band buffer to the block's port with its 400 ps budget
+     - 400 + 40 + 20 = 460
+     - output -15, 460
+
 Floorplan
 ---------
 
