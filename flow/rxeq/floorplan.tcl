@@ -1,0 +1,123 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+namespace eval floorplan {
+  # Move an instance so that its outline starts at x y, whatever its orientation.
+  proc place_at {inst x y orient} {
+    variable dbu
+    $inst setOrient $orient
+    $inst setLocation 0 0
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-28s %-18s %-3s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
+  }
+
+  proc keep_out {x0 y0 x1 y1} {
+    variable block
+    variable dbu
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    puts [format "floorplan: no cells in %8.3f %8.3f %8.3f %8.3f" $x0 $y0 $x1 $y1]
+  }
+
+  proc instances_of {name} {
+    variable block
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $name} {
+        lappend found [list [$inst getName] $inst]
+      }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+  }
+
+  # Guide a group of instances into a region for global placement, which releases it afterwards.
+  proc hold_in {name instances x0 y0 x1 y1} {
+    variable block
+    variable dbu
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $instances {
+      $group addInst $inst
+    }
+    puts [format "floorplan: %4d cells of %-14s in %8.3f %8.3f %8.3f %8.3f" [llength $instances] $name $x0 $y0 $x1 $y1]
+  }
+
+  # Tiles in slot order, all R0
+  foreach slot {0 1 2 3 4 5 6 7} {
+    place_at [lindex $tiles $slot] $tile_x($slot) $tile_y R0
+  }
+
+  # Stack the capture SRAMs beside the AHB slave, flush with the core's north and south edges.
+  # Mirror them so that their pins face east, to the capture and update logic.
+  set capture [instances_of fakeram_256x64]
+  set capture_x [snap_up [expr {$core_x0 + $ahb_width}] $snap_x]
+  set capture_height [expr {[[[lindex $capture 0] getMaster] getHeight] / double($dbu)}]
+  place_at [lindex $capture 0] $capture_x [snap_down [expr {$core_y1 - $capture_height}] $snap_y] MY
+  place_at [lindex $capture 1] $capture_x [snap_up $core_y0 $snap_y] MY
+
+  # Stack the delay SRAMs against tile 0's channel from the south edge, pins facing west to the tone path.
+  # Their halo meets the channel's, so that no sliver of row is left between them.
+  # The rows above them stay free for the buses that turn from the west region into the north band.
+  set delay [instances_of fakeregfile_64x64]
+  set delay_width [expr {[[[lindex $delay 0] getMaster] getWidth] / double($dbu)}]
+  set delay_height [expr {[[[lindex $delay 0] getMaster] getHeight] / double($dbu)}]
+  set delay_x [snap_up [expr {$west_x1 - $channel - $delay_width}] $snap_x]
+  set y [snap_up $core_y0 $snap_y]
+  foreach inst $delay {
+    place_at $inst $delay_x $y R0
+    set y [snap_up [expr {$y + $delay_height}] $snap_y]
+  }
+
+  # Keep cells out of the channels and the east strip
+  keep_out $west_x1 $tile_y $tile_x(0) $tile_top
+  foreach slot {1 2 3 4 5 6 7} {
+    keep_out [expr {$tile_x([expr {$slot - 1}]) + $tile_width}] $tile_y $tile_x($slot) $tile_top
+  }
+  keep_out $east_x0 $tile_y $core_x1 $tile_top
+
+  # Sort the cells: the west region's units, and in the north band the sample port and middle registers
+  set west {}
+  set ports {}
+  set middle {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {\\ ""} [$inst getName]]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^u_(tone|update|capture|cfg|ahb|delay|reset)/} $name] || [string match u_inport/in_* $name]} {
+      lappend west $inst
+      continue
+    }
+    if {![regexp {^(DFF|SDF)} [$master getName]]} {
+      continue
+    }
+    if {[regexp {^u_inport/port_data\[(\d+)\]} $name -> bit]} {
+      dict lappend ports [expr {$bit / 24}] $inst
+    } elseif {[string match u_inport/port_valid* $name]} {
+      dict lappend ports 0 $inst
+    } elseif {[string match u_inport/middle_* $name] || [string match u_transport/* $name]} {
+      lappend middle $inst
+    }
+  }
+
+  # Keep the west region's units out of the bands, which global placement would spill them into
+  hold_in west_region $west $core_x0 $core_y0 $west_x1 $core_y1
+
+  # Hold each slot's port registers in the band's top rows over its tile, under their pins
+  set port_y0 [expr {$core_y1 - $port_rows * $row}]
+  dict for {slot instances} $ports {
+    hold_in port_slot$slot $instances $tile_x($slot) $port_y0 [expr {$tile_x($slot) + $tile_width}] $core_y1
+  }
+
+  # Hold the middle registers over tiles 3 and 4, where the eastward buses reach tiles 0 and 7 alike.
+  # Left free, the placer pulls them west to their sources and tile 7 misses its inputs by 300 ps.
+  hold_in north_middle $middle $tile_x(3) [expr {$tile_top + $row}] [expr {$tile_x(4) + $tile_width}] $port_y0
+}
+

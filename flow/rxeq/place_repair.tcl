@@ -1,0 +1,6 @@
+# Placement timing repair
+
+# Repair setup before legalizing. The buses that cross the block need repeaters sized for delay, which
+# the flow's placement stage would leave to the clock tree stage.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp

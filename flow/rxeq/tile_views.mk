@@ -1,0 +1,25 @@
+# Tile views for the top
+
+TILE_BUILD := build/rxeq_tile$(if $(TAPS),_taps$(TAPS))
+TILE_VIEWS := $(BUILD)/tile
+TILE_PLACED := $(firstword $(wildcard $(TILE_BUILD)/place.def) $(TILE_BUILD)/gplace.def)
+TILE_ABSTRACT = TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+  SC_LEF="$(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)"
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS)/rxeq_tile.lef $(TILE_VIEWS)/rxeq_tile_slow.lib $(TILE_VIEWS)/rxeq_tile_fast.lib
+
+# Outline, pins and blockages from the tile's floorplan
+$(TILE_VIEWS)/rxeq_tile.lef: $(TILE_BUILD)/floorplan.def flow/rxeq/tile_abstract.tcl
+	@mkdir -p $(dir $@) $(BUILD)/logs
+	@echo "tile-views: $@ from $<"
+	@$(TILE_ABSTRACT) ABSTRACT_VIEW=lef TILE_DEF=$< ABSTRACT_OUT=$@ \
+	  $(call layout_script,flow/rxeq/tile_abstract.tcl,$(BUILD)/logs/tile_lef.log)
+
+# Timing at one corner a session, from the placed tile
+$(TILE_VIEWS)/rxeq_tile_%.lib: $(TILE_PLACED) flow/rxeq/tile_abstract.tcl constraints/rxeq_tile_func.sdc
+	@mkdir -p $(dir $@) $(BUILD)/logs
+	@echo "tile-views: $@ from $<"
+	@$(TILE_ABSTRACT) ABSTRACT_VIEW=$* TILE_DEF=$< TILE_SDC=constraints/rxeq_tile_func.sdc ABSTRACT_OUT=$@ \
+	  LIB_FILES="$(foreach vt,$(VT_LIST),$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(if $(filter slow,$*),SS,FF)_nldm_2*.lib*)))" \
+	  $(call layout_script,flow/rxeq/tile_abstract.tcl,$(BUILD)/logs/tile_$*.log)
