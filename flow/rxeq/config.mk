@@ -19,8 +19,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DI
   $(TILE_VIEWS)/rxeq_tile.lef
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan
-export TOP_GROWTH = 8
+# Floorplan, the top's own cells and SRAMs over the core less the tiles
+export TOP_UTILIZATION = 0.53
+export TOP_GROWTH = 15
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl

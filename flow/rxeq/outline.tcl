@@ -46,7 +46,7 @@ namespace eval floorplan {
     set core_width $::env(TOP_CORE_WIDTH)
   } else {
     # Widen the core until the top's cells and SRAMs fill the target share of the core less the tile outlines
-    set free [expr {($placed + $srams) / $target}]
+    set free [expr {($placed + $srams) / $::env(TOP_UTILIZATION)}]
     set tiles [expr {8 * $tile_width * $tile_height}]
     set core_width [expr {ceil(($free + $tiles) / $core_height / $snap_x) * $snap_x}]
   }

@@ -4,3 +4,8 @@
 # the flow's placement stage would leave to the clock tree stage.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp
+
+# Legalize and repair again, since legalizing the repeaters moves some of them by tens of um.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp

@@ -19,7 +19,4 @@ namespace eval floorplan {
   variable east_strip 1.512
   variable ahb_width 10.8
   variable core_margin 0.54
-
-  # Utilization of the top's own cells and SRAMs over the core less the tiles
-  variable target 0.53
 }

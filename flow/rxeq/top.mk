@@ -1,4 +1,4 @@
-# Tile views for the top
+# Top targets: the tile's views and the floorplan check
 
 TILE_BUILD := build/rxeq_tile$(if $(TAPS),_taps$(TAPS))
 TILE_VIEWS := $(BUILD)/tile
@@ -6,7 +6,7 @@ TILE_PLACED := $(firstword $(wildcard $(TILE_BUILD)/place.def) $(TILE_BUILD)/gpl
 TILE_ABSTRACT = TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef PLATFORM_DIR=$(PLATFORM_DIR) \
   SC_LEF="$(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)"
 
-.PHONY: tile-views
+.PHONY: tile-views check-floorplan-top
 tile-views: $(TILE_VIEWS)/rxeq_tile.lef $(TILE_VIEWS)/rxeq_tile_slow.lib $(TILE_VIEWS)/rxeq_tile_fast.lib
 
 # Outline, pins and blockages from the tile's floorplan
@@ -23,3 +23,9 @@ $(TILE_VIEWS)/rxeq_tile_%.lib: $(TILE_PLACED) flow/rxeq/tile_abstract.tcl constr
 	@$(TILE_ABSTRACT) ABSTRACT_VIEW=$* TILE_DEF=$< TILE_SDC=constraints/rxeq_tile_func.sdc ABSTRACT_OUT=$@ \
 	  LIB_FILES="$(foreach vt,$(VT_LIST),$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(if $(filter slow,$*),SS,FF)_nldm_2*.lib*)))" \
 	  $(call layout_script,flow/rxeq/tile_abstract.tcl,$(BUILD)/logs/tile_$*.log)
+
+# Utilization, keep-outs, pin sides, macro orientation and layers of the placed top
+check-floorplan-top: $(BUILD)/place.def
+	@CHECK_DB=$(ORFS_RESULTS)/3_place.odb CHECK_CONFIG=flow/rxeq/config.mk \
+	  $(PNR_TOOL) -no_init -exit scripts/check_floorplan_top.tcl 2>&1 | grep -E "^check" ; \
+	  test $${PIPESTATUS[0]} -eq 0
