@@ -115,7 +115,7 @@ valid word, the frame counter ``fcnt`` (16 bits, 0 after reset and at word 0)
 steps as below, and the phase advances by eight symbols plus the frame phase
 step when a new frame begins::
 
-    wrap  = FRAME_LEN != 0 and fcnt + 1 >= FRAME_LEN
+    wrap  = FRAME_LEN != 0 and fcnt + 1 >= FRAME_LEN   (compared exactly, not mod 2**16)
     fcnt  = wrap ? 0 : fcnt + 1            (mod 2**16)
     PHI_v = PHI_(v-1) + 8 f + (wrap ? FRAME_STEP : 0)   (mod 2**20)
 
@@ -136,8 +136,9 @@ with ``ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20``
 (``round(65536 atan(2**-i) / (2 pi))``). Both updates in an iteration use the
 old ``x`` and ``y``, and ``a`` wraps modulo 2**16.
 
-A write to ``NCO_FREQ`` that lands at edge ``E`` is taken over by the slot
-phasors and by the NCO's advance together, at edge ``E + 8``. The slot
+A write to ``NCO_FREQ`` that lands at edge ``E`` is loaded into the slot
+phasors and into the NCO's own copy of ``f`` together at edge ``E + 8``, so
+stages at edge ``E + 9`` and later use the new frequency. The slot
 phasors are recomputed one per cycle from a table of their own in the
 meantime, and the words in between still use the old frequency throughout.
 
@@ -375,8 +376,14 @@ synchronizer flops are off the scan chains.
 ``rst_n`` resets the compute side. It is asserted asynchronously and released
 through a two-flop synchronizer in the west region, followed by a reset
 pipeline to the north band and the tiles. Let ``k`` be the first ``clk`` edge
-after ``rst_n`` rises. Every compute-side register is held at its reset value
-at each edge up to ``k + 3`` and runs from edge ``k + 4``. Edge ``k + 4`` is
+after ``rst_n`` rises. Every compute-side control and state register (valid
+bits, counters, NCO, filter, slot phasors, wrap registers, coefficients,
+settings) is held at its reset value at each edge up to ``k + 3`` and runs from
+edge ``k + 4``. Wide data registers have no reset: they take their sources'
+reset-state values within eight edges, which the minimum reset length covers.
+After reset the reference register therefore holds ``C[71]``, ``S[71]`` (the
+angle of a cleared filter), and the sample, transport and gather registers hold
+zero. Edge ``k + 4`` is
 cycle ``n = 0`` of the update engine, and a word presented with ``smp_valid``
 high at edge ``k + 4`` is accepted. In silicon, where ``rst_n`` rises within
 the synchronizer's setup window, ``k`` is that edge or the next, and the whole
