@@ -13,7 +13,7 @@ namespace eval floorplan {
 
   # Bands, channels and strips
   variable south_rows 6
-  variable north_rows 14
+  variable north_rows 24
   variable port_rows 3
   variable channel 1.512
   variable east_strip 1.512
