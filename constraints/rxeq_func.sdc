@@ -41,12 +41,12 @@ set soft [get_ports {soft_valid soft_data[*]}]
 set_output_delay {*}$compute -max 400 $soft
 set_output_delay {*}$compute -min 0 $soft
 
-# Scan ports of the compute chains. They are static in this mode and timed in the shift mode, so give them the whole cycle.
+# Scan ports of the compute chains. They are static in this mode and timed in the shift mode, so give them all but 20 ps.
 set scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$compute -max 0 $scan_in
+set_input_delay {*}$compute -max 20 $scan_in
 set_input_delay {*}$compute -min 0 $scan_in
-set_output_delay {*}$compute -max 0 $scan_out
+set_output_delay {*}$compute -max 20 $scan_out
 set_output_delay {*}$compute -min 0 $scan_out
 
 # AHB-Lite port
@@ -58,10 +58,10 @@ set_input_delay {*}$fabric -min 0 $bus_in
 set_output_delay {*}$fabric -max 1250 $bus_out
 set_output_delay {*}$fabric -min 0 $bus_out
 
-# Fabric scan chain, with the whole cycle as for the compute chains
-set_input_delay {*}$fabric -max 0 [get_ports {scan_in[7]}]
+# Fabric scan chain, with all but 20 ps as for the compute chains
+set_input_delay {*}$fabric -max 20 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -max 20 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # Bound crossings into hclk by one compute period, as each enters an rxeq_sync or is held by the handshake.

@@ -3,11 +3,14 @@
 TILE_BUILD := build/rxeq_tile$(if $(TAPS),_taps$(TAPS))
 TILE_VIEWS := $(BUILD)/tile
 TILE_PLACED := $(firstword $(wildcard $(TILE_BUILD)/place.def) $(TILE_BUILD)/gplace.def)
+TILE_CORNER_slow := SS
+TILE_CORNER_typical := TT
+TILE_CORNER_fast := FF
 TILE_ABSTRACT = TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef PLATFORM_DIR=$(PLATFORM_DIR) \
   SC_LEF="$(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)"
 
 .PHONY: tile-views check-floorplan-top
-tile-views: $(TILE_VIEWS)/rxeq_tile.lef $(TILE_VIEWS)/rxeq_tile_slow.lib $(TILE_VIEWS)/rxeq_tile_fast.lib
+tile-views: $(TILE_VIEWS)/rxeq_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/rxeq_tile_$(corner).lib)
 
 # Outline, pins and blockages from the tile's floorplan
 $(TILE_VIEWS)/rxeq_tile.lef: $(TILE_BUILD)/floorplan.def flow/rxeq/tile_abstract.tcl
@@ -21,7 +24,7 @@ $(TILE_VIEWS)/rxeq_tile_%.lib: $(TILE_PLACED) flow/rxeq/tile_abstract.tcl constr
 	@mkdir -p $(dir $@) $(BUILD)/logs
 	@echo "tile-views: $@ from $<"
 	@$(TILE_ABSTRACT) ABSTRACT_VIEW=$* TILE_DEF=$< TILE_SDC=constraints/rxeq_tile_func.sdc ABSTRACT_OUT=$@ \
-	  LIB_FILES="$(foreach vt,$(VT_LIST),$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(if $(filter slow,$*),SS,FF)_nldm_2*.lib*)))" \
+	  LIB_FILES="$(foreach vt,$(VT_LIST),$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(TILE_CORNER_$*)_nldm_2*.lib*)))" \
 	  $(call layout_script,flow/rxeq/tile_abstract.tcl,$(BUILD)/logs/tile_$*.log)
 
 # Utilization, keep-outs, pin sides, macro orientation and layers of the placed top
