@@ -1,0 +1,80 @@
+{
+  "top": "rxeq_tile",
+  "files": [
+    "rtl/rxeq_pkg.sv",
+    "rtl/rxeq_tile.sv",
+    "rtl/rxeq_derot.sv",
+    "rtl/rxeq_power.sv",
+    "rtl/rxeq_lanes.sv",
+    "rtl/rxeq_mimo.sv",
+    "rtl/rxeq_coef_copy.sv",
+    "rtl/rxeq_slicer.sv",
+    "rtl/rxeq_gather.sv",
+    "rtl/rxeq_icg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rxeq_tb",
+    "files": [
+      "rtl/rxeq_pkg.sv",
+      "rtl/rxeq.sv",
+      "rtl/rxeq_ahb.sv",
+      "rtl/rxeq_capture.sv",
+      "rtl/rxeq_cfg.sv",
+      "rtl/rxeq_cordic.sv",
+      "rtl/rxeq_delay.sv",
+      "rtl/rxeq_inport.sv",
+      "rtl/rxeq_nco.sv",
+      "rtl/rxeq_ram_cap.sv",
+      "rtl/rxeq_ram_dly.sv",
+      "rtl/rxeq_reset.sv",
+      "rtl/rxeq_sync.sv",
+      "rtl/rxeq_tone.sv",
+      "rtl/rxeq_tone_filter.sv",
+      "rtl/rxeq_tone_phasor.sv",
+      "rtl/rxeq_tone_slots.sv",
+      "rtl/rxeq_transport.sv",
+      "rtl/rxeq_trig_rom.sv",
+      "rtl/rxeq_update.sv",
+      "tb/rxeq_model.sv",
+      "tb/rxeq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.g_tile[0].u_tile"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/rxeq_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rxeq_tile/config.mk",
+    "sdc": [
+      "constraints/rxeq_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

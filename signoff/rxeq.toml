@@ -1,0 +1,45 @@
+# Receive equalizer block sign-off
+
+include = "signoff/rxeq.limits.toml"
+design = "designs/rxeq.json"
+
+[files]
+synth = "build/rxeq/synth/rxeq.v"
+def = "build/rxeq/final/rxeq.def"
+gds = "build/rxeq/final/rxeq.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxeq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxeq_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "rxeq_tile"
+lef = "build/rxeq_tile/views/rxeq_tile.lef"
+gds = "build/rxeq_tile/final/rxeq_tile.gds"
+lib = { slow = "build/rxeq_tile/views/rxeq_tile_SS.lib", typical = "build/rxeq_tile/views/rxeq_tile_TT.lib", fast = "build/rxeq_tile/views/rxeq_tile_FF.lib" }
+
+# the compute reset is asserted asynchronously
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the reset synchronizer"
+
+# scan is stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[7]", "scan_in[6]", "scan_in[5]", "scan_in[4]", "scan_out[7]", "scan_out[6]", "scan_out[5]", "scan_out[4]"]
+stage = "layout"
+reason = "the layout flow swaps the top's own flops to scan flops and stitches its four chains"

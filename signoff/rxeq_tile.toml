@@ -1,0 +1,89 @@
+# Receive equalizer tile sign-off
+
+include = "signoff/rxeq_tile.limits.toml"
+design = "designs/rxeq_tile.json"
+
+[files]
+synth = "build/rxeq_tile/synth/rxeq_tile.v"
+def = "build/rxeq_tile/final/rxeq_tile.def"
+gds = "build/rxeq_tile/final/rxeq_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxeq_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxeq_tile_shift.sdc"]
+
+# scan is stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps scan flops in after the floorplan and stitches the four chains after global placement"
+
+# port budgets derived from the block's paths (see the plan, Tile port budgets)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "first_slot"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "smp_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "ref_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "cup_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "gat_sel"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "gat_row*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "west_*"
+input_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "gat_data*"
+output_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "east_*"
+output_ns = [-0.02, 0.59]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.02, 0.59]
+
+[[timing.port]]
+name = "soft_*"
+output_ns = [-0.015, 0.46]
