@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later on a second reading. Each finding below gives the case that fails,
+its severity, the fix in the specification, and the test or run that covers
+it. Testbench runs are named by their plusargs (see :doc:`verification`).
+Layout runs are recorded under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Tile 0 passed its plain west register east, so at three taps tile 1's
+       oldest tap took slot 7 of the current word, six symbols in the future
+       (tiles 1 and 2 at four taps).
+     - high
+     - A wrap register in series before each west register, selected by
+       ``first_slot``, so tile 0's west registers and east lanes carry the last
+       valid word.
+     - ``+test=slots`` compares slots 0 to 2 bit for bit across word
+       boundaries; ``make bench-taps`` runs every test at 2, 3 and 4 taps.
+   * - R2
+     - Tile 0's early taps took the previous cycle's word, valid or not: an
+       unwritten SRAM entry after reset, bus garbage after a gap, and from
+       there X or garbage in a coefficient row.
+     - high
+     - Wrap registers load only on a valid lane and are cleared by reset.
+       Invalid words are zeroed at the delay buffer's read register. Windows
+       span the stream of valid words.
+     - ``+test=gaps`` (one-cycle and long gaps), ``+test=first`` (a valid word
+       at the first accepting edge), four-state reset simulation (planned with
+       the first full pass).
+   * - R3
+     - A two-flop synchronizer on ``hresetn`` held the slave in reset for two
+       cycles after release, so the first transfer after reset completed with
+       OKAY and was lost.
+     - high
+     - Release of ``hresetn`` acts at once (it is synchronous to ``hclk``);
+       only its assertion is synchronized. The first accepting edge after
+       ``rst_n`` is stated.
+     - ``+test=first``: an AHB write and read at the first ``hclk`` edge with
+       ``hresetn`` high, and a sample at edge ``k + 4``.
+   * - R4
+     - Neither domain saw the other's reset. A preload in flight during a
+       compute reset left ``ahb_readyout`` low or replayed the request, and a
+       compute reset alone left a stale fabric copy of the NCO word.
+     - high
+     - Each reset state is synchronized into the other domain, configuration
+       lives only in the ``clk`` domain, compute-side accesses during a compute
+       reset get ERROR, a cut handshake is abandoned on both sides, and the
+       minimum reset lengths cover one round trip.
+     - ``+test=resets``: each reset alone and both together at minimum
+       length, from a random start state, swept over every cycle of a
+       transfer.
+   * - R5
+     - Tile coefficient rows were written only on an update and their clock
+       gates stayed shut in reset, so tiles kept stale or X coefficients and an
+       idle preload never reached them.
+     - medium
+     - Row ``n mod 4`` is broadcast every cycle, and the synchronous reset is
+       in every clock-gate enable.
+     - ``+test=preload`` (preload while idle, then traffic), four-state reset
+       simulation (planned with the first full pass).
+   * - R6
+     - Flooring ``(e x) >> mu`` biased every update by half an LSB; a one-tap
+       model settled at 39.0 against an optimum of 25.6.
+     - high
+     - Round to nearest with ties away from zero before the subtraction.
+     - ``+test=adapt``: a long adaptation run compared with the model through
+       coefficient readback.
+   * - R7
+     - Unscaled power terms made one LSB of ``c_px`` worth about 96 output
+       LSBs, so that loop was unstable or stuck.
+     - high
+     - ``p = (dI**2 + dQ**2 + 64) >> 7``, saturated to 127, used alike in the
+       MIMO, the gather and the update.
+     - ``+test=power``: a channel with a power-dependent term that the LMS
+       learns.
+   * - R8
+     - Configuration crossed from ``hclk`` with no stated landing edge, so the
+       model could not stay bit-exact across an NCO, step or preload write, and
+       there was no way to hold adaptation.
+     - medium
+     - Landing edges are stated (and their silicon window, see S4), the NCO
+       advances only on valid words, ``ADAPT_EN`` is added, and the preload
+       rule covers updates in flight.
+     - ``+test=ahb`` sweeps writes over every phase of the crossing;
+       ``+test=preload`` preloads against updates of the same and of another
+       row.
+   * - R9
+     - Each block sees every eighth frame, so an NCO that counts only its own
+       symbols falls behind at each frame boundary.
+     - medium
+     - A programmable frame phase step (replaced by the frame-length rule of
+       S1).
+     - ``+test=frames``.
+   * - R10
+     - A 500 x 100 um outline gave 31% top utilization against 53%, and its
+       10 um channels and side-by-side capture SRAMs did not fit.
+     - high
+     - Outline from both utilization targets and 5:1, channels of 1 to 2 um
+       with no cells, capture SRAMs stacked.
+     - Floorplan and utilization report of the first placement (``runs/``),
+       and the floorplan check in CI.
+   * - R11
+     - The top's 17,000-cell estimate left out most of the tone path's 32
+       real products and the update engine's 14.
+     - medium
+     - Slot phases factored so one table lookup a cycle serves the word; top
+       re-estimated at 22,000 cells; both units synthesized alone early.
+     - Cell counts by unit of the first synthesis (``runs/``).
+   * - R12
+     - The east-west buses beside the west region needed about 830 M6 tracks
+       at three taps against about 900 usable, and overflowed at four.
+     - medium
+     - The gather carries one row's error, the tile scan chains run through
+       the tiles, and M6 demand at four taps is budgeted under 80%.
+     - M6 demand estimate of the first top placement (``runs/``); global-route
+       congestion with the first routing.
+   * - R13
+     - The tile's IR run fed its M5 straps along their whole length while the
+       top fed the tile at the same pins, so the drop along M5 was counted
+       nowhere.
+     - medium
+     - Top M6 straps at a fixed pitch of about 10 um over the tiles, and the
+       tile's analysis fed only at those crossing points.
+     - Tile and top IR figures with the first sign-off run (not run yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - With no frame marker, the plan took the first valid word after a gap as
+       a frame start. Back-to-back frames at full rate have no gap, so the step
+       was lost and a quarter-turn step swapped I and Q for a whole frame,
+       which LMS does not see; an idle cycle inside a frame added a false
+       step.
+     - high
+     - ``FRAME_LEN`` counts valid words from the first after reset, and the
+       step is added at every frame boundary, gap or not.
+     - ``+test=frames``: back-to-back frames and idle cycles inside a frame.
+   * - S2
+     - The port budgets did not fit the planned insertion (595 + 400 + 27 ps
+       against 889 ps) and named no clock reference, so ideal-clock placement
+       passed and the block failed once the tree was built.
+     - high
+     - Budgets count from the mean clock arrival at the port registers, and
+       the neighbours' clocks are balanced to the block's published insertion
+       at each corner (:doc:`integration`).
+     - ``at_mean_arrival`` in the SDC, checked by ``signoff run --early`` in
+       CI; the clock check of the first full sign-off run (not run yet).
+   * - S3
+     - ``hresetn`` asserted asynchronously just before a request was raised
+       could clear the address and data flops while the request flop kept its
+       old level, so the compute side accepted a write of zero to address zero.
+     - high
+     - ``hresetn`` passes through two ``hclk`` flops and the fabric reset acts
+       only while both are low, so assertion is synchronous and release
+       immediate; the held address and data registers have no reset.
+     - ``+test=resets``: a fabric reset in each ``hclk`` cycle around a
+       configuration write, with the settings read back.
+   * - S4
+     - The plan promised exact ``clk`` edges for events that cross a
+       synchronizer, which silicon resolves at one of two edges.
+     - medium
+     - The specification gives the edge as seen in simulation and states that
+       silicon may take the next one; behaviour is guaranteed from the later
+       edge, and software writes timing-critical settings while idle.
+     - ``+test=ahb`` sweeps the ``hclk`` phase so both outcomes of each
+       synchronizer occur, with the model following each.
