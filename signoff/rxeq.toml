@@ -30,6 +30,26 @@ lef = "build/rxeq_tile/views/rxeq_tile.lef"
 gds = "build/rxeq_tile/final/rxeq_tile.gds"
 lib = { slow = "build/rxeq_tile/views/rxeq_tile_SS.lib", typical = "build/rxeq_tile/views/rxeq_tile_TT.lib", fast = "build/rxeq_tile/views/rxeq_tile_FF.lib" }
 
+# scan ports are static in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.02]
+output_ns = [0.0, 0.02]
+
+# the fabric reset is released synchronously to hclk
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+# shift mode runs both clocks at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 # the compute reset is asserted asynchronously
 [[crossing]]
 scheme = "reset"
