@@ -187,9 +187,11 @@ Runs
      - A long adaptation run at ``MU`` 11 and 12 with every coefficient read
        back each round, so that rounding with ties away from zero is checked.
    * - ``power``
-     - A channel whose XI carries a term proportional to the power. The pX
-       weight of the XI row must fall below -256 (``c16``) within six rounds
-       of 2500 cycles, as the LMS learns the term.
+     - A channel whose XI carries a term proportional to the power, with the
+       main taps preloaded near their final gain. Within six rounds of 2500
+       cycles the pX weight of the XI row must fall below -1024 (``c16``) and
+       at least 1024 below the pY weight of the YI row, whose channel has no
+       such term.
 
 Review findings
 ---------------
