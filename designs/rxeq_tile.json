@@ -55,7 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=slots +seed=2",
+      "+test=gaps +seed=3",
+      "+test=frames +seed=4",
+      "+test=first +seed=5",
+      "+test=resets +seed=6",
+      "+test=regs +seed=7",
+      "+test=ahb +seed=8",
+      "+test=preload +seed=9",
+      "+test=capture +seed=10",
+      "+test=adapt +seed=11",
+      "+test=power +seed=12"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },
