@@ -39,6 +39,10 @@ LAYOUT := flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/*.tcl) $(wildcard flo
 .PHONY: all synth floorplan gplace place image counts check-floorplan check-layout ci-flow equiv lint bench ci clean FORCE
 all: place counts
 
+# Views of the hardened blocks, set by the level that places them
+VIEWS :=
+include flow/rxeq/top.mk
+
 # Rewrite a stamp only when the hashes of its inputs or settings change, so that a stage reruns on content alone
 define stamp
 	@mkdir -p $(dir $@)
@@ -64,8 +68,8 @@ $(NETLIST): $(BUILD)/synth.sha
 synth: $(NETLIST)
 
 # Floorplan: outline, pins, scan flops, taps and power grid
-$(BUILD)/floorplan.sha: FORCE $(NETLIST)
-	$(call stamp,$(NETLIST) $(BUILD)/synth/scan_exclude.txt $(LAYOUT),$(DONT_USE))
+$(BUILD)/floorplan.sha: FORCE $(NETLIST) $(VIEWS)
+	$(call stamp,$(NETLIST) $(BUILD)/synth/scan_exclude.txt $(VIEWS) $(LAYOUT),$(DONT_USE))
 
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.sha
 	@echo "floorplan: $(LEVEL)"
@@ -105,7 +109,7 @@ place: $(BUILD)/place.def
 
 # Picture of the placement, drawn by OpenROAD from the DEF
 IMAGE_LEFS = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
-  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) $(wildcard $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef))
+  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) $(filter %.lef,$(VIEWS))
 $(BUILD)/place.png: $(BUILD)/place.def
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1 || { tail -20 $(BUILD)/logs/image.log; exit 1; }
@@ -118,12 +122,17 @@ counts: $(NETLIST)
 	@python3 scripts/cell_counts.py $(NETLIST) --top $(LEVEL) \
 	  --title "$(LEVEL), TAPS $(or $(TAPS),$(shell sed -n 's/.*TAPS = \([0-9]*\);.*/\1/p' rtl/rxeq_pkg.sv))" \
 	  $(foreach vt,$(VT_LIST),--lef $(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
-	  $(foreach macro,$(MACROS),--lef $(LEF_DIR)/$(macro).lef) $(foreach block,$(BLOCKS),--block $(block)=build/$(block)$(if $(TAPS),_taps$(TAPS))/synth/$(block).v) \
+	  $(foreach macro,$(MACROS),--lef $(LEF_DIR)/$(macro).lef) \
+	  $(foreach block,$(BLOCKS),--block $(block)=build/$(block)$(if $(TAPS),_taps$(TAPS))/synth/$(block).v \
+	    --block-def $(block)=build/$(block)$(if $(TAPS),_taps$(TAPS))/place.def) \
 	  $(if $(wildcard $(BUILD)/place.def),--def $(BUILD)/place.def) | tee $(BUILD)/counts.txt
 
-# Floorplan and scan targets held against the placed tile
-check-floorplan: $(BUILD)/place.def
-	@CHECK_DB=$(ORFS_RESULTS)/3_place.odb CHECK_CONFIG=flow/$(LEVEL)/config.mk \
+# Floorplan and scan targets held against the placed tile, or its global placement with CHECK_AT=gplace
+CHECK_AT ?= place
+CHECK_DB_place := $(ORFS_RESULTS)/3_place.odb
+CHECK_DB_gplace := $(ORFS_RESULTS)/3_3_place_gp.odb
+check-floorplan: $(BUILD)/$(CHECK_AT).def
+	@CHECK_DB=$(CHECK_DB_$(CHECK_AT)) CHECK_CONFIG=flow/$(LEVEL)/config.mk \
 	  $(PNR_TOOL) -no_init -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(check|FAIL|ok)" ; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -166,7 +175,12 @@ bench:
 	  echo "bench: running"; \
 	  build/bench/Vrxeq_tb
 
-ci: lint bench ci-flow
+# CI: sign-off of the RTL and bench, the tile through global placement, early sign-off of both levels, lint
+ci:
+	@scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)
+
+# Tile back end
+-include flow/backend.mk

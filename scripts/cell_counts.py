@@ -88,10 +88,13 @@ def main():
     parser.add_argument("--exclude-list", help="file for the flat names of those flops")
     parser.add_argument("--block", action="append", default=[],
                         help="hardened block, counted apart, as NAME or NAME=NETLIST")
+    parser.add_argument("--block-def", action="append", default=[],
+                        help="placed layout of a hardened block, as NAME=DEF")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
     block_netlists = dict(item.split("=", 1) if "=" in item else (item, "") for item in args.block)
+    block_layouts = dict(item.split("=", 1) for item in args.block_def)
     args.block = list(block_netlists)
     modules = read_netlist(args.netlist)
     if args.top not in modules:
@@ -173,9 +176,21 @@ def main():
             each["flops"] += is_flop(leaf)
             each["area"] += areas.get(leaf, 0.0)
         walk(inner, block, "", visit)
-        lines.append(f"{count} x {block:<29}{count * each['cells']:>8}{count * each['flops']:>8}{count * each['area']:>11.1f}")
-        lines.append(f"{'with the blocks':<34}{total['cells'] + count * each['cells']:>8}"
-                     f"{total['flops'] + count * each['flops']:>8}{total['area'] + count * each['area']:>11.1f}")
+
+        # Add the block's own placement where it is given
+        layout = block_layouts.get(block, "")
+        if args.placed and os.path.exists(layout):
+            for master in read_placed(layout).values():
+                each["placed"] += 1
+                each["placed_area"] += areas.get(master, 0.0)
+        line = f"{count} x {block:<29}{count * each['cells']:>8}{count * each['flops']:>8}{count * each['area']:>11.1f}"
+        both = (f"{'with the blocks':<34}{total['cells'] + count * each['cells']:>8}"
+                f"{total['flops'] + count * each['flops']:>8}{total['area'] + count * each['area']:>11.1f}")
+        if each["placed"]:
+            line += f"{count * each['placed']:>9}{count * each['placed_area']:>12.1f}"
+            both += f"{total['placed'] + count * each['placed']:>9}{total['placed_area'] + count * each['placed_area']:>12.1f}"
+        lines.append(line)
+        lines.append(both)
     print("\n".join(lines))
 
 

@@ -1,5 +1,9 @@
 # Placement timing repair
 
+# Bar the cells that synthesis barred. The detailed placement step, which runs this hook, sets no list of
+# its own, and repair would otherwise size into the xp inverters and the HB buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Repair setup before legalizing. The buses that cross the block need repeaters sized for delay, which
 # the flow's placement stage would leave to the clock tree stage.
 estimate_parasitics -placement
