@@ -119,9 +119,8 @@ address phase pending. The master can also place an address phase at a chosen
 ``hclk`` edge, and the bench can stretch one low phase of ``hclk`` to put that
 edge at any picosecond against ``clk``.
 
-The stable LMS steps with this stimulus are ``MU`` 11 to 14. Smaller values
-are used on purpose in ``preload``, where they drive the coefficients into
-saturation.
+With this stimulus ``MU`` 11 to 14 adapt smoothly. ``preload`` uses ``MU``
+0 on purpose, to drive the coefficients into saturation.
 
 Runs
 ----
@@ -160,6 +159,7 @@ Runs
        it, and ``hresetn`` at steps of 50 ps around the edge at which the
        request rises. After each, every setting is read back. A cut write must
        have landed whole or not at all, and no other setting may change.
+       Writes driven onto the bus while ``hresetn`` is low must be ignored.
    * - ``regs``
      - Reset values, every register with all bits set, random bits and zero,
        every coefficient, ERROR for each wrong size, unaligned address,
