@@ -342,7 +342,8 @@ of ``CAP_RDDATA``, served or refused, holds ``ack`` back two more edges
 
 The fabric side answers ``STATUS`` and every ERROR without a handshake:
 OKAY with no wait state, or ERROR in two cycles (``ahb_readyout`` low then high,
-``ahb_resp`` high in both). A read of ``CAP_RDDATA`` while a capture is running
+``ahb_resp`` high in both). ``STATUS`` returns the synchronized reset state as
+it is held just before the address phase's edge. A read of ``CAP_RDDATA`` while a capture is running
 goes through the handshake and ends with ERROR, and ``CAP_RDADDR`` is left as it
 was.
 

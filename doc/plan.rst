@@ -107,7 +107,9 @@ phase ``s f mod 2**20``:
 * Filter, for each component: ``A = A + ((256 V' - A) >>> k)``, with
   ``k = TONE_SHIFT``. ``A`` is zero after a compute reset.
 * Vectoring of ``(A_re >>> 8, A_im >>> 8)`` to the angle index ``k_ref``, below.
-* Reference: ``ref_cos = C[k_ref]``, ``ref_sin = S[k_ref]``.
+* Reference: ``ref_cos = C[k_ref]``, ``ref_sin = S[k_ref]``. Every word, valid
+  or not, gets the reference of the filter state as held after its filter
+  stage, which an invalid word leaves unchanged.
 
 The NCO counts valid words ``v`` from 0 after a compute reset, and frames of
 ``FRAME_LEN`` valid words from the first of them. ``PHI_0 = 0``. For each later
