@@ -33,3 +33,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../common/report_place.tcl
+
+# Clock tree from the pin in the middle of the north edge, built of strong buffers
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
+# Repair once the tree is built, against budgets from its mean arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Timing report at global route
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/post_grt.tcl
+
+# Fill every row with plain fillers. Decap cells placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# Final timing, each corner on the extracted parasitics
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl
