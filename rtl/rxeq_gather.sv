@@ -8,12 +8,11 @@ module rxeq_gather #(
   input  logic                      gat_sel,
   input  logic [1:0]                gat_row,
   input  logic                      win_valid,
-  input  logic [8*(4*TAPS+2)-1:0]   win_data,
+  input  logic [32*TAPS-1:0]        win_taps,
+  input  logic [13:0]               win_power,
   input  logic [47:0]               error,
   output logic [32*TAPS+28:0]       gat_data
 );
-
-  localparam int WINDOW = 4 * TAPS + 2;
 
   // Carry each request from the input register (g + 2) to g + 7
   logic       req_sel [6];
@@ -38,13 +37,15 @@ module rxeq_gather #(
 
   // Capture the window on the first request of a group (g + 3). One copy is
   // enough because the engine asks the seven other slots before this one again.
-  logic                held_valid;
-  logic [8*WINDOW-1:0] held_x;
+  logic               held_valid;
+  logic [32*TAPS-1:0] held_taps;
+  logic [13:0]        held_power;
 
   always_ff @(posedge clk) begin
     if (req_sel[0] && req_row[0] == 2'd0) begin
       held_valid <= win_valid;
-      held_x     <= win_data;
+      held_taps  <= win_taps;
+      held_power <= win_power;
     end
   end
 
@@ -59,13 +60,26 @@ module rxeq_gather #(
   end
 
   // Answer each request of the group (g + 8)
+  logic               answer_valid;
+  logic [11:0]        answer_error;
+  logic [13:0]        answer_power;
+  logic [32*TAPS-1:0] answer_taps;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      gat_data <= '0;
-    else if (req_sel[5])
-      gat_data <= {held_valid, held_error[req_row[5]], held_x};
-    else
-      gat_data <= '0;
+    if (!rst_n || !req_sel[5]) begin
+      answer_valid <= 1'b0;
+      answer_error <= '0;
+      answer_power <= '0;
+      answer_taps  <= '0;
+    end else begin
+      answer_valid <= held_valid;
+      answer_error <= held_error[req_row[5]];
+      answer_power <= held_power;
+      answer_taps  <= held_taps;
+    end
   end
+
+  // Tie the sign bits of the power terms low
+  assign gat_data = {answer_valid, answer_error, 1'b0, answer_power[13:7], 1'b0, answer_power[6:0], answer_taps};
 
 endmodule

@@ -8,13 +8,14 @@ module rxeq_lanes #(
   input  logic                     first_slot,
   input  logic                     d_valid,
   input  logic [31:0]              d_data,
-  input  logic [15:0]              power,
+  input  logic [13:0]              power,
   input  logic [TAPS-2:0]          west_valid,
   input  logic [32*(TAPS-1)-1:0]   west_data,
   output logic [TAPS-2:0]          east_valid,
   output logic [32*(TAPS-1)-1:0]   east_data,
   output logic                     win_valid,
-  output logic [8*(4*TAPS+2)-1:0]  win_data
+  output logic [32*TAPS-1:0]       win_taps,
+  output logic [13:0]              win_power
 );
 
   // wrap and west registers, indexed by lane
@@ -66,7 +67,7 @@ module rxeq_lanes #(
     end
 
     if (DEPTH == 0) begin : g_direct
-      assign win_data[32*t +: 32] = source;
+      assign win_taps[32*t +: 32] = source;
     end else begin : g_delay
       logic [31:0] stage [DEPTH];
 
@@ -76,15 +77,15 @@ module rxeq_lanes #(
           stage[i] <= stage[i-1];
       end
 
-      assign win_data[32*t +: 32] = stage[DEPTH-1];
+      assign win_taps[32*t +: 32] = stage[DEPTH-1];
     end
   end
 
   // Delay the power terms
   if (TAPS == 2) begin : g_power_direct
-    assign win_data[32*TAPS +: 16] = power;
+    assign win_power = power;
   end else begin : g_power_delay
-    logic [15:0] power_stage [TAPS-2];
+    logic [13:0] power_stage [TAPS-2];
 
     always_ff @(posedge clk) begin
       power_stage[0] <= power;
@@ -92,7 +93,7 @@ module rxeq_lanes #(
         power_stage[i] <= power_stage[i-1];
     end
 
-    assign win_data[32*TAPS +: 16] = power_stage[TAPS-3];
+    assign win_power = power_stage[TAPS-3];
   end
 
   // Delay the own valid

@@ -3,7 +3,7 @@
 module rxeq_power (
   input  logic        clk,
   input  logic [31:0] d_data,
-  output logic [15:0] power
+  output logic [13:0] power
 );
 
   logic signed [7:0]  d_i [2];
@@ -27,9 +27,9 @@ module rxeq_power (
   always_ff @(posedge clk) begin
     for (int pol = 0; pol < 2; pol++) begin
       if (energy[pol][16:14] != 3'd0)
-        power[8*pol +: 8] <= 8'd127;
+        power[7*pol +: 7] <= 7'd127;
       else
-        power[8*pol +: 8] <= {1'b0, energy[pol][13:7]};
+        power[7*pol +: 7] <= energy[pol][13:7];
     end
   end
 

@@ -58,7 +58,7 @@ module rxeq_tile #(
   );
 
   // power terms
-  logic [15:0] power;
+  logic [13:0] power;
 
   rxeq_power u_power (
     .clk    (clk),
@@ -68,7 +68,8 @@ module rxeq_tile #(
 
   // neighbor chain and window
   logic                win_valid;
-  logic [8*WINDOW-1:0] win_data;
+  logic [32*TAPS-1:0]  win_taps;
+  logic [13:0]         win_power;
 
   rxeq_lanes #(.TAPS(TAPS)) u_lanes (
     .clk        (clk),
@@ -82,7 +83,8 @@ module rxeq_tile #(
     .east_valid (east_valid),
     .east_data  (east_data),
     .win_valid  (win_valid),
-    .win_data   (win_data)
+    .win_taps   (win_taps),
+    .win_power  (win_power)
   );
 
   // coefficient copy
@@ -105,7 +107,8 @@ module rxeq_tile #(
     .clk       (clk),
     .rst_n     (tile_rst_n),
     .win_valid (win_valid),
-    .win_data  (win_data),
+    .win_taps  (win_taps),
+    .win_power (win_power),
     .coef      (coef),
     .y_valid   (y_valid),
     .y_data    (y_data)
@@ -131,7 +134,8 @@ module rxeq_tile #(
     .gat_sel   (gat_sel),
     .gat_row   (gat_row),
     .win_valid (win_valid),
-    .win_data  (win_data),
+    .win_taps  (win_taps),
+    .win_power (win_power),
     .error     (error),
     .gat_data  (gat_data)
   );
