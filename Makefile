@@ -164,12 +164,13 @@ lint:
 	    || { grep -A3 "%Error" build/lint_taps$$taps.log | head -40; exit 1; }; \
 	done
 
-# Testbench in the simulator that sign-off uses
+# Testbench in the simulator that sign-off uses. Compile its C++ without optimization: the largest
+# generated file takes six minutes at the default level and fifteen seconds at -O0, and the run is short.
 BENCH := $(wildcard tb/rxeq_model.sv tb/rxeq_tb.sv)
 bench:
 	@test -n "$(BENCH)" || { echo "bench: no testbench yet"; exit 0; }; \
 	  echo "bench: building"; \
-	  verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module rxeq_tb -Irtl -Itb \
+	  verilator --binary --timing -Wno-fatal -CFLAGS -O0 -j $(THREADS) --top-module rxeq_tb -Irtl -Itb \
 	    --Mdir build/bench $(RTL) $(CELL_MODELS) $(BENCH) > build/bench_build.log 2>&1 \
 	    || { grep -A3 "%Error" build/bench_build.log | head -40; exit 1; }; \
 	  echo "bench: running"; \
