@@ -63,3 +63,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in[7]", "scan_in[6]", "scan_in[5]", "scan_in[4]", "scan_out[7]", "scan_out[6]", "scan_out[5]", "scan_out[4]"]
 stage = "layout"
 reason = "the layout flow swaps the top's own flops to scan flops and stitches its four chains"
+
+# the clamp of the power terms is kept from the specification but never acts
+[[coverage.exclude]]
+module = "rxeq_power"
+text = ["if (energy[pol][16:14] != 3'd0)"]
+reason = "de-rotated samples stay within +-90, so dI**2 + dQ**2 + 64 stays below 2**14 and the clamp to 127 never acts"

@@ -87,3 +87,17 @@ output_ns = [-0.02, 0.59]
 [[timing.port]]
 name = "soft_*"
 output_ns = [-0.015, 0.46]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# the clamp of the power terms is kept from the specification but never acts
+[[coverage.exclude]]
+module = "rxeq_power"
+text = ["if (energy[pol][16:14] != 3'd0)"]
+reason = "de-rotated samples stay within +-90, so dI**2 + dQ**2 + 64 stays below 2**14 and the clamp to 127 never acts"
