@@ -42,6 +42,7 @@ all: place counts
 # Views of the hardened blocks, set by the level that places them
 VIEWS :=
 include flow/rxeq/top.mk
+include tools/bench.mk
 
 # Rewrite a stamp only when the hashes of its inputs or settings change, so that a stage reruns on content alone
 define stamp

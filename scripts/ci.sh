@@ -24,8 +24,8 @@ step() {
 }
 
 # Sign-off of the RTL and the bench at both levels
-step signoff-tile signoff run signoff/rxeq_tile.toml --only lock,design,bench -j 4 --out "$out/so_tile"
-step signoff-top signoff run signoff/rxeq.toml --only lock,design,bench -j 4 --out "$out/so_top"
+step signoff-tile signoff run signoff/rxeq_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/so_tile"
+step signoff-top signoff run signoff/rxeq.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/so_top"
 
 # Tile through global placement, with its checks and its equivalence
 step tile-flow make --no-print-directory LEVEL=rxeq_tile ci-flow

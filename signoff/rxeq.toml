@@ -28,7 +28,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "rxeq_tile"
 lef = "build/rxeq_tile/views/rxeq_tile.lef"
 gds = "build/rxeq_tile/final/rxeq_tile.gds"
-lib = { slow = "build/rxeq_tile/views/rxeq_tile_SS.lib", typical = "build/rxeq_tile/views/rxeq_tile_TT.lib", fast = "build/rxeq_tile/views/rxeq_tile_FF.lib" }
+lib = { slow = "build/rxeq_tile/views/rxeq_tile_slow.lib", typical = "build/rxeq_tile/views/rxeq_tile_typical.lib", fast = "build/rxeq_tile/views/rxeq_tile_fast.lib" }
 
 # scan ports are static in functional mode
 [[timing.port]]

@@ -1,6 +1,6 @@
 # Receive equalizer tile sign-off
 
-include = "signoff/rxeq_tile.limits.toml"
+include = ["signoff/rxeq_tile.limits.toml", "signoff/rxeq_tile_power.toml"]
 design = "designs/rxeq_tile.json"
 
 [files]
@@ -68,7 +68,6 @@ input_ns = [0.0, 0.59]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func"]
 input_ns = [0.0, 0.59]
 
 [[timing.port]]
@@ -81,7 +80,6 @@ output_ns = [-0.02, 0.59]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func"]
 output_ns = [-0.02, 0.59]
 
 [[timing.port]]
@@ -101,3 +99,9 @@ model = ["rtl/models/fakeram_256x64.sv"]
 module = "rxeq_power"
 text = ["if (energy[pol][16:14] != 3'd0)"]
 reason = "de-rotated samples stay within +-90, so dI**2 + dQ**2 + 64 stays below 2**14 and the clamp to 127 never acts"
+
+# the power terms' top bits are never set
+[[allow]]
+what = "constant_output"
+names = ["gat_data[135]", "gat_data[143]"]
+reason = "bit 7 of pX and pY in the gather record: power terms lie in 0 to 127, so the tile ties the top bit of each byte low"
