@@ -43,6 +43,7 @@ all: place counts
 VIEWS :=
 include flow/rxeq/top.mk
 include tools/bench.mk
+include tools/scan.mk
 
 # Rewrite a stamp only when the hashes of its inputs or settings change, so that a stage reruns on content alone
 define stamp
