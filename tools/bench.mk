@@ -44,3 +44,26 @@ bench-taps-$(1):
 endef
 
 $(foreach taps,$(BENCH_TAPS),$(eval $(call bench_taps_rule,$(taps))))
+
+# Both resets from an unknown state at every tap count, in four states
+RESET_DIR ?= build/reset_x
+RESET_BENCH = tests/reset/reset_x_tb.sv
+
+.PHONY: reset-x
+
+reset-x:
+	@failed=0; \
+	for taps in $(BENCH_TAPS); do \
+	  mkdir -p $(RESET_DIR)/$$taps; \
+	  sed "s/localparam int TAPS = [0-9]*;/localparam int TAPS = $$taps;/" rtl/rxeq_pkg.sv > $(RESET_DIR)/$$taps/rxeq_pkg.sv; \
+	  echo "reset-x: TAPS $$taps"; \
+	  $(BENCH_SIM) sim --timescale 1ns/1ps --top reset_x_tb $(RESET_DIR)/$$taps/rxeq_pkg.sv $(BENCH_SOURCES) \
+	    -v $(BENCH_CELLS) $(RESET_BENCH) > $(RESET_DIR)/$$taps/run.log 2>&1; \
+	  status=$$?; \
+	  grep -E "reset:|RESET" $(RESET_DIR)/$$taps/run.log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] || ! grep -q "^RESET PASS" $(RESET_DIR)/$$taps/run.log; then \
+	    echo "reset-x: TAPS $$taps FAILED, see $(RESET_DIR)/$$taps/run.log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
