@@ -191,7 +191,9 @@ Runs
        main taps preloaded near their final gain. Within six rounds of 2500
        cycles the pX weight of the XI row must fall below -1024 (``c16``) and
        at least 1024 below the pY weight of the YI row, whose channel has no
-       such term.
+       such term. A burst of symbols past full scale then clips at the
+       converter's rails and must take both power terms to 60 or more (63 is
+       their largest value).
 
 Review findings
 ---------------
