@@ -37,3 +37,9 @@ endef
 define equivalence
 	@tools/equiv.sh $(LEVEL) $(1) $(BUILD)/synth/stages "$(SYNTH_LIBS)" $(2) $(RTL)
 endef
+
+# Netlist as JSON with the pins' directions, for the checks: $(1) netlist, $(2) top, $(3) file, $(4) macro libraries
+define netlist_json
+	@$(SYNTH_TOOL) json $(foreach vt,LVT RVT SLVT,$(foreach lib,$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)),--lib $(lib))) $(foreach lib,$(4),--macro-lib $(lib)) \
+	  --top $(2) -o $(3) $(1) > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
+endef
