@@ -187,3 +187,6 @@ clean:
 
 # Tile back end
 -include flow/backend.mk
+
+# Checks of the project's own, beside sign-off
+-include flow/checks.mk
