@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that decided something. Each has a short record below.
+Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, TAPS
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - First synthesis (:doc:`trial_synthesis`)
+     - both, 2 to 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - tile 2,860, top 6,508 at TAPS 4
+   * - Tile, units apart (:doc:`tile_place`)
+     - tile, 3
+     - placement
+     - -52.6
+     -
+     -
+     -
+     -
+     -
+   * - Tile, 4bf406d (:doc:`tile_place`)
+     - tile, 4
+     - placement
+     - +14.5
+     - 0
+     -
+     -
+     -
+     - 3,215 of cells
+   * - Top, north band of 14 rows (:doc:`top_place`)
+     - top, 3
+     - placement
+     -
+     -
+     -
+     - 309k tracks
+     -
+     -
+   * - Top, north band of 24 rows (:doc:`top_place`)
+     - top, 3
+     - placement
+     - +50.9
+     - 0
+     -
+     - 182k tracks
+     -
+     -
+   * - Top, 8cd065d (:doc:`top_place`)
+     - top, 4
+     - placement
+     - -31.3
+     - -167
+     -
+     -
+     -
+     - 7,857 of cells and SRAMs
+   * - Tile sign-off, 473da38 (:doc:`tile_signoff`)
+     - tile, 4
+     - GDS, sign-off FAIL
+     - +20.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,911 die
+   * - Tile sign-off, 07012bf (:doc:`tile_signoff`)
+     - tile, 4
+     - GDS, SIGNOFF PASS
+     - +20.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,911 die
+
+``signoff.csv`` holds the figures that the sign-off command recorded, and
+``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements.
+
+.. toctree::
+
+   trial_synthesis
+   tile_place
+   top_place
+   tile_signoff
