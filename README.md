@@ -12,8 +12,8 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 ![Top after placement: west region with the SRAMs, tiles 0 to 7, north and south bands](runs/rxeq_place.png)
 
 **Status: not signed off.** Both levels are placed at full size (`TAPS` = 4).
-The tile is routed, streamed to GDS and through a whole sign-off run; the top is
-placed, and its routing is the next work. Open items are listed in
+The tile is routed, streamed to GDS and signed off (SIGNOFF PASS, commit
+07012bf); the top is placed, and its routing is the next work. Open items are listed in
 `signoff/pending` and in the run records under `runs/`.
 
 ## Targets and results
@@ -21,7 +21,7 @@ placed, and its routing is the next work. Open items are listed in
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput | 8 symbols a cycle | 8.0 (bench workload) | sign-off bench, commit 8cd065d |
-| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, `runs/tile_signoff.rst` |
+| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, commit 07012bf, `runs/tile_signoff.rst` |
 | Compute clock at SS, top | 888.889 ps | WNS -31.3 ps after placement | `runs/top_place.rst`, commit 8cd065d |
 | Tile utilization | 58% | 57.70% after placement | `runs/tile_place.rst`, commit 4bf406d |
 | Top utilization | 53% | 54.90% after placement | `runs/top_place.rst`, commit 8cd065d |
@@ -31,9 +31,9 @@ placed, and its routing is the next work. Open items are listed in
 | Block insertion, skew | 595 ps, 100 ps | not measured (top not routed) | |
 | Static IR drop, tile share | 0.6% | 0.40% VDD, 0.41% VSS | tile sign-off |
 | M6 demand beside the west region | 80% of usable tracks | 52% (64% in global routing) | `runs/top_place.rst` |
-| SLVT share | 25% | 0% (LVT and RVT only) | synthesis settings |
-| Coverage, lines and branches | 90% | 99.7%, 99.6% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top) | sign-off mutants |
+| SLVT share | 25% | 0% on the routed tile (LVT and RVT only) | `make check-vt` |
+| Coverage, lines and branches | 90% | 100%, 100% (one unreachable clamp excluded) | tile sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90% | tile sign-off |
 
 ## Building and testing
 
