@@ -149,9 +149,11 @@ Runs
    * - ``first``
      - After ``rst_n``, a word at ``k + 4`` (with traffic at full rate through
        the reset), an access refused at ``h + 1`` and one accepted at
-       ``h + 2``. After ``hresetn``, a write, a read and a ``STATUS`` read
-       from the first edge with ``hresetn`` high. After both, ``STATUS`` and a
-       refused access at that edge.
+       ``h + 2``. A capture of update records started at ``h + 2`` after a
+       compute reset that follows preloads of every coefficient. After
+       ``hresetn``, a write, a read and a ``STATUS`` read from the first edge
+       with ``hresetn`` high. After both, ``STATUS`` and a refused access at
+       that edge.
    * - ``resets``
      - Each reset alone and both together in traffic at their minimum lengths
        from a random start state. ``rst_n``, ``hresetn`` and both asserted at
@@ -194,6 +196,137 @@ Runs
        such term. A burst of symbols past full scale then clips at the
        converter's rails and must take both power terms to 60 or more (63 is
        their largest value).
+
+Reset from an unknown state
+---------------------------
+
+``make reset-x`` runs ``tests/reset/reset_x_tb.sv`` on the RTL in the
+simulator at ``TAPS`` 2, 3 and 4, in four states and with no random start, so
+every register begins at X. The bench asserts both resets 100 ps in, holds
+them for 20 ``clk`` cycles and releases them. It then polls ``STATUS`` until
+the compute side is seen running, turns adaptation on, sends 400 words at full
+rate, reads a coefficient, and asserts ``rst_n`` alone for 14 cycles in the
+middle of more traffic. Each output must be known (neither X nor Z) from the
+edge below until the end of the run. ``soft_data`` must also be zero wherever
+``soft_valid`` is low, and every OKAY read must return known data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Known from
+   * - ``soft_valid``, ``soft_data``
+     - the third ``clk`` edge after ``rst_n`` falls
+   * - ``ahb_readyout``, ``ahb_resp``
+     - the third ``hclk`` edge after ``hresetn`` falls
+   * - ``scan_out``
+     - the start, since the RTL ties it
+
+The compute outputs need three edges because the reset passes the tiles'
+reset register and then the slicer's output register, after the synchronizer
+has been cleared at once. The fabric outputs need three because the fabric
+reset acts two ``hclk`` edges after ``hresetn`` falls and the response
+registers take it at the next. Checking one edge earlier fails on both, which
+shows that these are the exact edges.
+
+``make LEVEL=rxeq_tile reset-x-tile`` does the same for the routed tile
+netlist with the kit's cell models. The tile's inputs are held at the values
+that the top drives in reset, with the reference of a cleared filter, and
+``rst_n`` falls from X and is held low for 14 cycles. ``soft_valid``,
+``soft_data``, ``gat_data``, ``east_valid`` and ``scan_out`` must be known from
+the second edge after ``rst_n`` falls at the tile's pin, through 40 idle cycles
+after the release. The last flop of every chain is a coefficient row or a
+broadcast input register, so ``scan_out`` is known in functional use as well.
+
+Scan shift of the routed tile
+-----------------------------
+
+``make LEVEL=rxeq_tile scan-shift`` checks the scan chains that layout
+stitched into the tile. It writes the netlist of the final layout, leaving
+out the tap cells, and traces each chain from ``scan_in[i]`` through the scan
+flops' ``SI`` pins and ``QN`` outputs, and any buffers and inverters between
+them, to ``scan_out[i]``. The trace fails if a chain breaks, forks, loops or
+ends at the wrong output, or if a flop is on no chain.
+
+The bench ``tests/scan/scan_shift_tb.sv`` then runs the netlist in the
+simulator with the kit's cell models, with ``scan_en`` high and every register
+starting at X. It shifts a random pattern into all four chains at once. Each
+``scan_out`` must stay unknown until exactly the chain's length in shifts and
+then repeat the pattern. Every ASAP7 scan flop has only a ``QN`` output, so
+each one inverts, and the pattern arrives inverted where the flops and
+inverters of a chain add up to an odd number. The kit models only the RVT
+cells, so the run uses renamed copies for the LVT cells, made under the build
+folder. The current layout gives these chains, each matched for 65 or more
+shifts after its length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Inverters
+     - At ``scan_out``
+   * - 0
+     - 822
+     - 6
+     - true
+   * - 1
+     - 822
+     - 74
+     - true
+   * - 2
+     - 821
+     - 54
+     - inverted
+   * - 3
+     - 822
+     - 24
+     - true
+
+Set ``SCAN_CUT=N`` to open the scan input of the middle flop of chain ``N`` in
+a copy of the netlist and simulate that copy against the intact chain
+lengths. The target must then fail, with the chain's output unknown from its
+length on.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic, and counts those that no run catches. At the top level every drawn
+mutant is caught. At the tile level three survive, and none of them can be
+caught at the block's ports, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no port shows it
+   * - Bit 6 of ``pY`` (``u_power.power[13]``) stuck at 0
+     - A power term never exceeds 63. The largest de-rotated magnitude is 90,
+       from a sample of (-32, -32) against a reference of (45, 45), so
+       ``dI**2 + dQ**2 + 64`` is at most 8164, below the 8192 that bit 6
+       needs. Bits 6 and 7 of both terms are always zero. The burst in
+       ``power`` takes the terms to 62 and 63.
+   * - The gather's request pipeline resets to ones
+     - The ones drain in the six edges after the tile leaves reset, where the
+       tile answers with a zero window, a low valid bit and the errors of a
+       zero sum. The engine writes nothing for an invalid word, and these
+       answers sit in its gather input register only at edges ``k + 6`` to
+       ``k + 11``. A capture is the only way to see that register, and none
+       can land that early. An access after a compute reset is accepted at
+       ``h + 2`` at the earliest, so its request rises at least 7.5 ns after
+       ``k + 4`` and it lands at ``k + 15`` or later (``k + 18`` in
+       ``first``).
+   * - Row 0 of the coefficient copy is not reset
+     - The copy's reset values are never used. Until the first valid word
+       reaches the window stage, at ``k + 23 + T`` at the earliest, every
+       window value is zero and so is every product, whatever the copy holds.
+       By then the engine's first broadcasts have written all four rows with
+       their reset values, at edges ``k + 7`` to ``k + 10``.
+
+Repeat the check with an output folder of your own::
+
+    signoff run signoff/rxeq_tile.toml --only mutants --out build/<you>/mut
 
 Review findings
 ---------------
