@@ -3,6 +3,7 @@
 .PHONY: checks check-clocks flat-timing check-vt check-latency check-liberty pin-report
 
 CHECKS_OUT ?= $(BUILD)/checks
+CONSTRAINTS ?= constraints
 CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
 TILE := rxeq_tile
@@ -38,10 +39,11 @@ flat_inputs = CHECK_TOP=$(LEVEL) \
   CHECK_BLOCK_SPEF="$(foreach block,$(BLOCKS),$(block) $(call level_spef,$(block),$(1)))"
 
 # One timing session: $(1) script, $(2) corner, $(3) mode, $(4) inputs and settings. It shows the script's own lines.
+# SIGNOFF_MODE is set because the functional constraints hold scan_en at 0 only under it, as sign-off does.
 define timing_session
 { mkdir -p $(CHECKS_OUT)/logs; \
   SIGNOFF_MODE=$(3) CHECK_LEVEL=$(LEVEL) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_OUT=$(CHECKS_OUT) \
-  CHECK_LIBS="$(call corner_libs,$(2))" CHECK_SDC=constraints/$(LEVEL)_$(3).sdc CHECK_MACROS="$(MACROS)" $(4) \
+  CHECK_LIBS="$(call corner_libs,$(2))" CHECK_SDC=$(CONSTRAINTS)/$(LEVEL)_$(3).sdc CHECK_MACROS="$(MACROS)" $(4) \
   $(PNR_TOOL) -no_init -threads $(THREADS) -exit $(1) > $(CHECKS_OUT)/logs/$(basename $(notdir $(1)))_$(3)_$(2).log 2>&1; \
   status=$$?; \
   grep -E "^(ok |FAIL|[a-z_]+: |Error|\[ERROR)" $(CHECKS_OUT)/logs/$(basename $(notdir $(1)))_$(3)_$(2).log; \
@@ -78,7 +80,7 @@ $(CHECKS_OUT)/latency/%.json: FORCE
 	@test -f $(SYNTH_NETLIST_$*) || { echo "FAIL  cannot read $(SYNTH_NETLIST_$*)"; exit 1; }
 	$(call netlist_json,$(SYNTH_NETLIST_$*),$*,$@,$(foreach macro,$(MACROS_rxeq),$(LIB_DIR)/$(macro).lib))
 
-check-latency: $(LATENCY_JSON)
+check-latency: $(LATENCY_JSON) $(PACKAGE)
 	@python3 scripts/check_latency.py $(LATENCY_JSON) --top rxeq --block $(TILE) --package $(PACKAGE) --limit $(LATENCY_LIMIT)
 
 # Tile view at each corner against the routed tile: its ports timed in the layout, then through the view
@@ -93,9 +95,9 @@ check-liberty:
 	@failed=0; \
 	$(foreach corner,$(CHECK_CORNERS),\
 	  $(call timing_session,scripts/check_liberty.tcl,$(corner),layout,CHECK_STEP=layout $(call def_inputs,$(corner)) \
-	    CHECK_SDC=constraints/$(TILE)_func.sdc) && \
+	    CHECK_SDC=$(CONSTRAINTS)/$(TILE)_func.sdc) && \
 	  $(call timing_session,scripts/check_liberty.tcl,$(corner),view,CHECK_STEP=view CHECK_TOP=$(TILE)_view \
-	    CHECK_NETLISTS=$(CHECKS_OUT)/$(TILE)_view.v CHECK_SDC=constraints/$(TILE)_func.sdc \
+	    CHECK_NETLISTS=$(CHECKS_OUT)/$(TILE)_view.v CHECK_SDC=$(CONSTRAINTS)/$(TILE)_func.sdc \
 	    CHECK_LIBS="$(call corner_libs,$(corner)) $(TILE_VIEWS_DIR)/$(TILE)_$(VIEW_$(corner)).lib" CHECK_ARC_LIMIT=$(ARC_LIMIT)) \
 	  || failed=1;) \
 	exit $$failed
@@ -104,7 +106,8 @@ check-liberty:
 pin-report:
 	@python3 scripts/pin_report.py $(TILE_VIEWS_DIR)/$(TILE).lef --macro $(TILE) --layer $(PAIR_LAYER)
 
-# Every check of the level, going on after a failure
+# Every check of the level, going on after a failure. Each item is named LEVEL/check/item, without a colon,
+# so that a miss can stand in signoff/pending as a row of the project's own.
 checks:
 	@passed=0; failed=0; \
 	for check in check-clocks flat-timing check-vt check-latency check-liberty pin-report; do \

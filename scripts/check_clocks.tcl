@@ -40,7 +40,7 @@ foreach clock [all_clocks] {
 }
 set flops [llength [all_registers -edge_triggered]]
 incr unclocked [expr {max(0, $flops - $clocked)}]
-report_item [expr {[llength $sinks] > 0 && $unclocked == 0}] $level:clock_tree:sinks/$mode/$corner \
+report_item [expr {[llength $sinks] > 0 && $unclocked == 0}] $level/clock_tree/sinks/$mode/$corner \
   "$unclocked flops without a clock arrival, [llength $sinks] on $name" 0
 if {![llength $sinks]} {
   exit 1
@@ -53,9 +53,9 @@ lassign [lindex $sinks end] latest last
 puts "clock_tree: earliest $first"
 puts "clock_tree: latest $last"
 set limit $::env(CHECK_INSERTION)
-report_item [expr {$latest <= $limit}] $level:clock_tree:insertion/$mode/$corner [format "%.1f ps" $latest] "$limit ps"
+report_item [expr {$latest <= $limit}] $level/clock_tree/insertion/$mode/$corner [format "%.1f ps" $latest] "$limit ps"
 set limit $::env(CHECK_SKEW)
-report_item [expr {$latest - $earliest <= $limit}] $level:clock_tree:skew/$mode/$corner \
+report_item [expr {$latest - $earliest <= $limit}] $level/clock_tree/skew/$mode/$corner \
   [format "%.1f ps, %.1f to %.1f ps" [expr {$latest - $earliest}] $earliest $latest] "$limit ps"
 
 # Take a clock-path slew limit from the constraints
@@ -76,14 +76,14 @@ foreach sdc $::env(CHECK_SDC) {
   close $file
 }
 
-# Hold every pin of the clock network to it
+# Hold every pin that carries a clock to it, from the port through buffers and gates to the flops
 if {$slew_limit eq ""} {
   puts "clock_tree: the constraints set no clock-path slew limit, so clock slew is not judged"
 } else {
   set worst 0.0
   set worst_pin ""
   set over 0
-  set pins [get_pins -hierarchical -filter "is_clock == 1" *]
+  set pins [lmap pin [get_pins -hierarchical *] { expr {[llength [get_property $pin clocks]] ? $pin : [continue]} }]
   foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {$slew > $slew_limit} {
@@ -95,7 +95,7 @@ if {$slew_limit eq ""} {
     }
   }
   puts "clock_tree: slowest edge at $worst_pin"
-  report_item [expr {[llength $pins] > 0 && $over == 0}] $level:clock_tree:clock_slew/$mode/$corner \
+  report_item [expr {[llength $pins] > 0 && $over == 0}] $level/clock_tree/clock_slew/$mode/$corner \
     [format "%.1f ps, %d of %d clock pins over" $worst $over [llength $pins]] "$slew_limit ps"
 }
 

@@ -100,19 +100,23 @@ def main():
         _, top = design.module(args.top, 0)
         taps = len(block["ports"]["west_data"]["bits"]) // 32 + 1
     except KeyError as error:
-        print(f"FAIL  {args.top}:latency:read_to_soft  {error} (limit {args.limit} cycles)")
+        print(f"FAIL  {args.top}/latency/read_to_soft  {error} (limit {args.limit} cycles)")
         return 1
     # Take the block's instances at the block's own widths, and TAPS as the package sets it
     wanted = taps
     if args.package:
-        with open(args.package) as text:
-            found = re.search(r"TAPS\s*=\s*(\d+)", text.read())
+        try:
+            with open(args.package) as text:
+                found = re.search(r"TAPS\s*=\s*(\d+)", text.read())
+        except OSError as error:
+            print(f"FAIL  cannot read {args.package}: {error}")
+            return 1
         wanted = int(found.group(1)) if found else None
     connections = [(port, len(bits)) for cell in top["cells"].values() if cell["type"] == args.block
                    for port, bits in cell["connections"].items()]
     astray = sum(width != len(block["ports"][port]["bits"]) for port, width in connections)
     ok = wanted == taps and connections and not astray
-    print(f"{'ok' if ok else 'FAIL':5} {args.top}:latency:taps  {args.block} at TAPS {taps}, {astray} of "
+    print(f"{'ok' if ok else 'FAIL':5} {args.top}/latency/taps  {args.block} at TAPS {taps}, {astray} of "
           f"{len(connections)} connections of its instances at other widths (limit TAPS {wanted}, none)")
     if not ok:
         return 1
@@ -126,7 +130,7 @@ def main():
     try:
         design.build(0, top, bits, "")
     except KeyError as error:
-        print(f"FAIL  {args.top}:latency:read_to_soft  {error} (limit {args.limit} cycles)")
+        print(f"FAIL  {args.top}/latency/read_to_soft  {error} (limit {args.limit} cycles)")
         return 1
     readers = collections.defaultdict(list)
     drivers = {}
@@ -160,7 +164,7 @@ def main():
                     seen.add(global_bit)
                     queue.append(global_bit)
     if not start:
-        print(f"FAIL  {args.top}:latency:read_to_soft  no register drives {args.ram}/{args.address} "
+        print(f"FAIL  {args.top}/latency/read_to_soft  no register drives {args.ram}/{args.address} "
               f"(limit {args.limit} cycles)")
         return 1
     names = sorted({re.sub(r"\[\d+\].*$|\$.*$", "", design.leaves[number][0]) for number in start})
@@ -197,16 +201,16 @@ def main():
     stages = [distance.get(global_bit) for global_bit in ports[args.output]]
     reached = [count for count in stages if count is not None]
     if len(reached) < len(stages):
-        print(f"FAIL  {args.top}:latency:read_to_soft  {len(stages) - len(reached)} of {len(stages)} bits "
+        print(f"FAIL  {args.top}/latency/read_to_soft  {len(stages) - len(reached)} of {len(stages)} bits "
               f"of {args.output} never reached (limit {args.limit} cycles)")
         return 1
     latency = max(reached)
     print(f"latency: {args.output} bits reached after {min(reached)} to {latency} cycles")
     ok = latency <= args.limit
-    print(f"{'ok' if ok else 'FAIL':5} {args.top}:latency:read_to_soft  {latency} cycles (limit {args.limit} cycles)")
+    print(f"{'ok' if ok else 'FAIL':5} {args.top}/latency/read_to_soft  {latency} cycles (limit {args.limit} cycles)")
     failures = not ok
     ok = latency == 9 + taps and min(reached) == latency
-    print(f"{'ok' if ok else 'FAIL':5} {args.top}:latency:read_to_soft_plan  {min(reached)} to {latency} cycles "
+    print(f"{'ok' if ok else 'FAIL':5} {args.top}/latency/read_to_soft_plan  {min(reached)} to {latency} cycles "
           f"(limit 9 + TAPS = {9 + taps} cycles on every bit)")
     failures += not ok
     return 1 if failures else 0

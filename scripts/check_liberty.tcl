@@ -77,14 +77,14 @@ foreach line [split [string trim [read $file]] \n] {
 }
 close $file
 if {[dict size $routed] != [dict size $measured]} {
-  report_item 0 $level:liberty_arcs:$corner/ports "[dict size $measured] ports in the view" "[dict size $routed] as routed"
+  report_item 0 $level/liberty_arcs/$corner/ports "[dict size $measured] ports in the view" "[dict size $routed] as routed"
 }
 
 set worst {}
 dict for {port figures} $routed {
   lassign $figures direction late early
   if {![dict exists $measured $port]} {
-    report_item 0 $level:liberty_arcs:$corner/ports "$port is missing from the view" "every port"
+    report_item 0 $level/liberty_arcs/$corner/ports "$port is missing from the view" "every port"
     continue
   }
   lassign [dict get $measured $port] view_direction view_late view_early
@@ -105,14 +105,14 @@ set limit $::env(CHECK_ARC_LIMIT)
 dict for {key figures} $worst {
   lassign $figures gap port a b
   if {$gap eq "Inf"} {
-    report_item 0 $level:liberty_arcs:$key "$port has a path on one side only (routed $a, view $b)" "$limit ps"
+    report_item 0 $level/liberty_arcs/$key "$port has a path on one side only (routed $a, view $b)" "$limit ps"
     continue
   }
-  report_item [expr {$gap <= $limit}] $level:liberty_arcs:$key \
+  report_item [expr {$gap <= $limit}] $level/liberty_arcs/$key \
     [format "%.1f ps at %s, slack %.1f ps routed and %.1f ps in the view" $gap $port $a $b] "$limit ps"
 }
 if {![dict size $worst]} {
-  report_item 0 $level:liberty_arcs:$corner/ports "no arc compared" "every port"
+  report_item 0 $level/liberty_arcs/$corner/ports "no arc compared" "every port"
 }
 
 exit [expr {$failures > 0}]

@@ -57,14 +57,14 @@ def main():
             counts[FLAVORS.get(found.group(1), found.group(1))] += 1
     cells = sum(counts.values())
     if not cells:
-        print(f"FAIL  {args.level}:vt_share:slvt  no standard cells in {args.layout} (limit {args.limit:g}%)")
+        print(f"FAIL  {args.level}/vt_share/slvt  no standard cells in {args.layout} (limit {args.limit:g}%)")
         return 1
     for flavor, count in sorted(counts.items()):
         print(f"vt_share: {flavor:5} {count:7} cells, {100 * count / cells:5.1f}%")
 
     share = 100 * counts["SLVT"] / cells
     ok = share <= args.limit
-    print(f"{'ok' if ok else 'FAIL':5} {args.level}:vt_share:slvt  {share:.1f}% of {cells} cells "
+    print(f"{'ok' if ok else 'FAIL':5} {args.level}/vt_share/slvt  {share:.1f}% of {cells} cells "
           f"(limit {args.limit:g}%)")
     return 0 if ok else 1
 

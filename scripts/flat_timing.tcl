@@ -17,7 +17,7 @@ read_parasitics
 
 # Every loaded net must carry parasitics, or a block's file went under the wrong path
 set missing [unannotated_nets]
-report_item [expr {$missing == 0}] $level:flat_timing:parasitics/$mode/$corner "$missing loaded nets without parasitics" 0
+report_item [expr {$missing == 0}] $level/flat_timing/parasitics/$mode/$corner "$missing loaded nets without parasitics" 0
 
 # Write the worst paths of each side
 set out $::env(CHECK_OUT)
@@ -38,7 +38,7 @@ foreach {side delay} {setup max hold min} {
   } else {
     set figure "no path"
   }
-  report_item [expr {$found && $slack >= 0}] $level:flat_timing:$side/$mode/$corner $figure "0 ps"
+  report_item [expr {$found && $slack >= 0}] $level/flat_timing/$side/$mode/$corner $figure "0 ps"
 }
 puts "flat_timing: paths in $out/setup_${mode}_$corner.rpt and $out/hold_${mode}_$corner.rpt"
 

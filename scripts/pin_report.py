@@ -73,13 +73,13 @@ def main():
                            key=lambda name: int(re.sub(r"\D", "", name) or 0))
         west_pins = {name for name in pins if re.fullmatch(rf"{west_name}(\[\d+\])?", name)}
         if not east_pins:
-            print(f"FAIL  {args.macro}:pin_pairs:{east_name}  no such pins (limit one or more)")
+            print(f"FAIL  {args.macro}/pin_pairs/{east_name}  no such pins (limit one or more)")
             failures += 1
         for east in east_pins:
             west = west_name + east[len(east_name):]
             west_pins.discard(west)
             pairs += 1
-            key = f"{args.macro}:pin_pairs:{east}"
+            key = f"{args.macro}/pin_pairs/{east}"
             east_shape = edge_shape(pins[east], width)
             west_shape = edge_shape(pins.get(west, []), 0.0)
             if east_shape is None or west_shape is None:
@@ -100,7 +100,7 @@ def main():
                   f"(limit {args.layer or 'same layer'}, 0 um)")
             failures += not ok
         for west in sorted(west_pins):
-            print(f"FAIL  {args.macro}:pin_pairs:{west}  has no east partner (limit one)")
+            print(f"FAIL  {args.macro}/pin_pairs/{west}  has no east partner (limit one)")
             failures += 1
 
     print(f"pin_pairs: {pairs} pairs, {failures} failed")
