@@ -38,8 +38,8 @@ First review
        Invalid words are zeroed at the delay buffer's read register. Windows
        span the stream of valid words.
      - ``+test=gaps`` (one-cycle and long gaps), ``+test=first`` (a valid word
-       at the first accepting edge), four-state reset simulation (planned with
-       the first full pass).
+       at the first accepting edge), ``make reset-x`` (four-state reset from
+       X at the RTL) and ``make reset-x-tile`` (the routed tile).
    * - R3
      - A two-flop synchronizer on ``hresetn`` held the slave in reset for two
        cycles after release, so the first transfer after reset completed with
@@ -69,8 +69,8 @@ First review
      - medium
      - Row ``n mod 4`` is broadcast every cycle, and the synchronous reset is
        in every clock-gate enable.
-     - ``+test=preload`` (preload while idle, then traffic), four-state reset
-       simulation (planned with the first full pass).
+     - ``+test=preload`` (preload while idle, then traffic), ``make reset-x``
+       and ``make reset-x-tile``.
    * - R6
      - Flooring ``(e x) >> mu`` biased every update by half an LSB; a one-tap
        model settled at 39.0 against an optimum of 25.6.
@@ -110,23 +110,27 @@ First review
      - high
      - Outline from both utilization targets and 5:1, channels of 1 to 2 um
        with no cells, capture SRAMs stacked.
-     - Floorplan and utilization report of the first placement (``runs/``),
-       and the floorplan check in CI.
+     - Top placement record (``runs/top_place.rst``: 54.9% at TAPS 4),
+       ``make LEVEL=rxeq check-floorplan-top``, and the tile's floorplan check
+       in CI.
    * - R11
      - The top's 17,000-cell estimate left out most of the tone path's 32
        real products and the update engine's 14.
      - medium
      - Slot phases factored so one table lookup a cycle serves the word; top
        re-estimated at 22,000 cells; both units synthesized alone early.
-     - Cell counts by unit of the first synthesis (``runs/``).
+     - Cell counts by unit of the first synthesis
+       (``runs/trial_synthesis.rst``: tone path 9,469, update engine 16,234 at
+       TAPS 4).
    * - R12
      - The east-west buses beside the west region needed about 830 M6 tracks
        at three taps against about 900 usable, and overflowed at four.
      - medium
      - The gather carries one row's error, the tile scan chains run through
        the tiles, and M6 demand at four taps is budgeted under 80%.
-     - M6 demand estimate of the first top placement (``runs/``); global-route
-       congestion with the first routing.
+     - M6 demand of the first top placement (``runs/top_place.rst``: 52% of
+       the usable tracks at TAPS 4, 64% in global routing); the top's routing
+       is not done yet.
    * - R13
      - The tile's IR run fed its M5 straps along their whole length while the
        top fed the tile at the same pins, so the drop along M5 was counted
@@ -134,7 +138,9 @@ First review
      - medium
      - Top M6 straps at a fixed pitch of about 10 um over the tiles, and the
        tile's analysis fed only at those crossing points.
-     - Tile and top IR figures with the first sign-off run (not run yet).
+     - Tile sign-off fed at the top's strap crossings
+       (``runs/tile_signoff.rst``: 0.41%); the top's figure waits for its
+       routing.
 
 Second review
 -------------
@@ -167,7 +173,9 @@ Second review
        the neighbours' clocks are balanced to the block's published insertion
        at each corner (:doc:`integration`).
      - ``at_mean_arrival`` in the SDC, checked by ``signoff run --early`` in
-       CI; the clock check of the first full sign-off run (not run yet).
+       CI; the tile's sign-off clock check (port skew 3.8 ps,
+       ``runs/tile_signoff.rst``); the top's clock check waits for its
+       routing.
    * - S3
      - ``hresetn`` asserted asynchronously just before a request was raised
        could clear the address and data flops while the request flop kept its
