@@ -107,7 +107,7 @@ pin-report:
 	@python3 scripts/pin_report.py $(TILE_VIEWS_DIR)/$(TILE).lef --macro $(TILE) --layer $(PAIR_LAYER)
 
 # Every check of the level, going on after a failure. Each item is named LEVEL/check/item, without a colon,
-# so that a miss can stand in signoff/pending as a row of the project's own.
+# so that a miss can stand in the pending list as a row of the project's own.
 checks:
 	@passed=0; failed=0; \
 	for check in check-clocks flat-timing check-vt check-latency check-liberty pin-report; do \
