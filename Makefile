@@ -190,3 +190,4 @@ clean:
 
 # Checks of the project's own, beside sign-off
 -include flow/checks.mk
+-include flow/signoff.mk
