@@ -78,9 +78,53 @@ Three mutants survived (the sign-off's bars allow them); they are treated in
 inputs), and flat timing at the top is expected to read a few picoseconds
 worse, so the top's own hold repair covers those paths.
 
+The project's own checks
+------------------------
+
+``make LEVEL=rxeq_tile checks`` read the netlist and parasitics of the second
+sign-off run (``SIGNOFF_OUT_rxeq_tile=build/so_tile_full2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - Clock insertion from the tile's pin, SS / TT / FF
+     - 186.7 / 137.3 / 111.6 ps
+     - 350 ps
+   * - Skew within the tile (spread of late arrivals), SS / TT / FF
+     - 11.9 / 8.3 / 9.8 ps
+     - 80 ps
+   * - Flat setup and hold, SS
+     - +20.5 ps, +13.3 ps
+     - 0
+   * - Tile Liberty against extracted timing, worst boundary arc
+     - 6.6 ps
+     - 10 ps
+   * - SLVT share
+     - 0% of 21,616 cells
+     - 25%
+   * - Latency, delay buffer read to soft port
+     - 13 cycles
+     - 15
+   * - East and west pin pairs on the same layer and offset
+     - 103 of 103 on M4
+     -
+
+``make LEVEL=rxeq_tile scan-shift`` traced all 3,287 flops onto the four chains
+(822, 822, 821 and 822 flops) of the routed netlist and shifted a pattern
+through each, which arrived after exactly its length. ``make reset-x-tile``
+found the soft values, gather data, east valid bits and scan outputs known from
+the second edge after the tile's ``rst_n`` falls, starting from X. Each of
+these checks was also seen to fail on a broken copy of its input.
+
+Insertion here is the latest late arrival including the driver on ``clk``,
+so it reads about 20 ps above the sign-off's mean arrival.
+
 What was not checked
 --------------------
 
-The run judged the tile alone. Flat timing across the block, the block's
-clock insertion from the ``clk`` port, and the tile's Liberty against its
-extracted timing are the project's own scripts' work (``flow/checks.mk``).
+The run and the checks judged the tile alone. Flat timing across the block
+and the block's clock insertion from the ``clk`` port wait for the top's
+routing.
