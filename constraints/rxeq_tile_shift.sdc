@@ -34,7 +34,7 @@ set_input_delay {*}$tile -min 0 [get_ports rst_n]
 set_output_delay {*}$tile -max 260 [get_ports {gat_data[*]}]
 set_output_delay {*}$tile -min 0 [get_ports {gat_data[*]}]
 
-# West lanes and scan inputs, from the east neighbor across the channel or from tile 7 across the block
+# West lanes and scan inputs, from the west neighbor across the channel or from tile 7 across the block
 set west_in [get_ports {west_valid* west_data* scan_in[*]}]
 set_input_delay {*}$tile -max 590 $west_in
 set_input_delay {*}$tile -min 0 $west_in
