@@ -512,6 +512,33 @@ and a west region about 50 um wide. The sizes are derived again from the
 first synthesis in :doc:`../runs/README`, and the outline is fixed at RTL
 freeze.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 4715ea9 with ``TAPS`` = 4. Later RTL changes need
+a reason from a report, a review or a failing test. The outlines below follow
+from the utilization targets and the first synthesis at that commit
+(``runs/trial_synthesis.rst``).
+
+The tile's 19,930 cells cover 2,859.9 um2, and swapping its 3,287 flops to
+scan flops adds 239.6 um2. With 3% for repair and the taps of each row, 58% at
+an aspect of 1.75 gives a core of 56.376 x 98.820 um (rounded to four sites and
+two rows), and with a margin of 1.08 um on each side a die of
+58.536 x 100.980 um. The tile placed at 57.7% on it.
+
+The top's own 32,872 cells cover 4,402 um2 without the SRAMs. The outline
+allows 15% for scan flops, taps, port buffers and repair, and the five SRAMs
+add 2,106.7 um2. The core is as tall as a tile plus the north band of 24
+rows, the south band of 6 rows and one row, and the width follows from::
+
+    width = ((1.15 cells + SRAMs) / 0.53 + 8 tile outlines) / height
+
+which gives a die of 564.4 x 110.4 um (about 5.1:1), with a west region about
+86 um wide. Placement added 31% to the top's cell area rather than 15%,
+mostly repeaters on the east-west buses, so the top placed at 54.9% on it. The
+outline is kept, since the repeaters belong to the routing that is still being
+closed.
+
 Scan and test
 -------------
 
