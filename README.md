@@ -13,7 +13,8 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
 **Status: not signed off.** Both levels are placed at full size (`TAPS` = 4).
 The tile is routed, streamed to GDS and signed off (SIGNOFF PASS, commit
-07012bf); the top is placed, and its routing is the next work. Open items are listed in
+07012bf); the top is placed, and its routing is the next work. The RTL is frozen at commit
+4715ea9; the outlines it gives are derived in the plan. Open items are listed in
 `signoff/pending` and in the run records under `runs/`.
 
 ## Targets and results
