@@ -26,7 +26,8 @@ endef
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
-  SCAN_EXCLUDE=$(CURDIR)/$(BUILD)/synth/scan_exclude.txt HARDENED_BLOCKS="$(BLOCKS)"
+  SCAN_EXCLUDE=$(CURDIR)/$(BUILD)/synth/scan_exclude.txt HARDENED_BLOCKS="$(BLOCKS)" \
+  LAYOUT_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl
 
 # One layout script in a session of its own: $(1) script, $(2) log
 define layout_script
