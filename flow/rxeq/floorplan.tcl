@@ -84,15 +84,19 @@ namespace eval floorplan {
   # Sort the cells: the west region's units, and in the north band the sample port and middle registers
   set west {}
   set ports {}
-  set middle {}
+  set slot_middle {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [string map {\\ ""} [$inst getName]]
     if {[$master isBlock]} {
       continue
     }
-    if {[regexp {^u_(tone|update|capture|cfg|ahb|delay|reset)/} $name] || [string match u_inport/in_* $name]} {
+    if {[regexp {^u_(tone|update|capture|cfg|ahb|delay|reset)/} $name] || [regexp {^u_(inport/in_|transport/gat_in\[)} $name]} {
       lappend west $inst
+      continue
+    }
+    if {[regexp {^u_transport/gather_chain_\d+_(\d)$} $name -> slot]} {
+      dict lappend slot_middle $slot $inst
       continue
     }
     if {![regexp {^(DFF|SDF)} [$master getName]]} {
@@ -102,8 +106,14 @@ namespace eval floorplan {
       dict lappend ports [expr {$bit / 24}] $inst
     } elseif {[string match u_inport/port_valid* $name]} {
       dict lappend ports 0 $inst
+    } elseif {[regexp {^(u_inport/middle|u_transport/east)_data\[(\d+)\]} $name -> kind bit]} {
+      dict lappend slot_middle [expr {$bit / 24}] $inst
+    } elseif {[regexp {^u_transport/cup_data\[(\d+)\]} $name -> bit]} {
+      dict lappend slot_middle [expr {1 + $bit % 3}] $inst
+    } elseif {[regexp {^u_transport/(cup|east_cos|east_sin)} $name]} {
+      dict lappend slot_middle 1 $inst
     } elseif {[string match u_inport/middle_* $name] || [string match u_transport/* $name]} {
-      lappend middle $inst
+      dict lappend slot_middle 0 $inst
     }
   }
 
@@ -116,8 +126,12 @@ namespace eval floorplan {
     hold_in port_slot$slot $instances $tile_x($slot) $port_y0 [expr {$tile_x($slot) + $tile_width}] $core_y1
   }
 
-  # Hold the middle registers over tiles 3 and 4, where the eastward buses reach tiles 0 and 7 alike.
-  # Left free, the placer pulls them west to their sources and tile 7 misses its inputs by 300 ps.
-  hold_in north_middle $middle $tile_x(3) [expr {$tile_top + $row}] [expr {$tile_x(4) + $tile_width}] $port_y0
+  # Hold each slot's transport registers and gather gate over its own tile. Spread the broadcast registers
+  # over tiles 1 to 3, hold the reference over tile 1 and the other shared ones (valid, request) over tile 0. The gather register, at the end of the chain, stands in the west region beside the engine. All of them over tiles 3 and 4 made every bus between the west region and the tiles cross
+  # tiles 0 to 3 twice, 1,400 wires in all, which the band and the M6 over the tiles could not hold.
+  set middle_y0 [expr {$tile_top + $row}]
+  dict for {slot instances} $slot_middle {
+    hold_in middle_slot$slot $instances $tile_x($slot) $middle_y0 [expr {$tile_x($slot) + $tile_width}] $port_y0
+  }
 }
 

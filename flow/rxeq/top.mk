@@ -2,39 +2,18 @@
 
 ifeq ($(LEVEL),rxeq)
 
+# Views of the routed tile, written at its own level
 TILE_BUILD := build/rxeq_tile$(if $(TAPS),_taps$(TAPS))
-TILE_VIEWS := $(BUILD)/tile
-TILE_CORNER_slow := SS
-TILE_CORNER_typical := TT
-TILE_CORNER_fast := FF
-TILE_ABSTRACT = TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef PLATFORM_DIR=$(PLATFORM_DIR) \
-  SC_LEF="$(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)"
+export TILE_VIEWS := $(CURDIR)/$(TILE_BUILD)/views
+export TILE_GDS := $(CURDIR)/$(TILE_BUILD)/final/rxeq_tile.gds
 VIEWS := $(TILE_VIEWS)/rxeq_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/rxeq_tile_$(corner).lib)
 
 .PHONY: tile-views check-floorplan-top
 tile-views: $(VIEWS)
 
-# Place the tile at its own level, which reruns only the stages whose inputs changed
-$(TILE_BUILD)/place.def: FORCE
-	@$(MAKE) --no-print-directory LEVEL=rxeq_tile place
-
-$(TILE_BUILD)/floorplan.def: $(TILE_BUILD)/place.def
-	@:
-
-# Outline, pins and blockages from the tile's floorplan
-$(TILE_VIEWS)/rxeq_tile.lef: $(TILE_BUILD)/floorplan.def flow/rxeq/tile_abstract.tcl
-	@mkdir -p $(dir $@) $(BUILD)/logs
-	@echo "tile-views: $@ from $<"
-	@$(TILE_ABSTRACT) ABSTRACT_VIEW=lef TILE_DEF=$< ABSTRACT_OUT=$@ \
-	  $(call layout_script,flow/rxeq/tile_abstract.tcl,$(BUILD)/logs/tile_lef.log)
-
-# Timing at one corner a session, from the placed tile
-$(TILE_VIEWS)/rxeq_tile_%.lib: $(TILE_BUILD)/place.def flow/rxeq/tile_abstract.tcl constraints/rxeq_tile_func.sdc
-	@mkdir -p $(dir $@) $(BUILD)/logs
-	@echo "tile-views: $@ from $<"
-	@$(TILE_ABSTRACT) ABSTRACT_VIEW=$* TILE_DEF=$< TILE_SDC=constraints/rxeq_tile_func.sdc ABSTRACT_OUT=$@ \
-	  LIB_FILES="$(foreach vt,$(VT_LIST),$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(TILE_CORNER_$*)_nldm_2*.lib*)))" \
-	  $(call layout_script,flow/rxeq/tile_abstract.tcl,$(BUILD)/logs/tile_$*.log)
+# Route the tile and write its views where they are missing
+$(VIEWS) &:
+	@$(MAKE) --no-print-directory LEVEL=rxeq_tile views
 
 # Utilization, keep-outs, pin sides, macro orientation and layers of the placed top
 check-floorplan-top: $(BUILD)/place.def
