@@ -70,6 +70,24 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      -
      -
      - 7,857 of cells and SRAMs
+   * - Top, stock tree (:doc:`top_backend`)
+     - top, 4
+     - global route
+     - -1537
+     -
+     - -92.1
+     - 82,526 tracks
+     -
+     -
+   * - Top, trunk and bus scripts (:doc:`top_backend`)
+     - top, 4
+     - global route
+     - -137.4
+     - -6,827
+     - -21.8
+     - 1,272 tracks
+     -
+     -
    * - Tile sign-off, 473da38 (:doc:`tile_signoff`)
      - tile, 4
      - GDS, sign-off FAIL
@@ -97,4 +115,5 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    trial_synthesis
    tile_place
    top_place
+   top_backend
    tile_signoff

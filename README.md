@@ -13,7 +13,8 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
 **Status: not signed off.** Both levels are placed at full size (`TAPS` = 4).
 The tile is routed, streamed to GDS and signed off (SIGNOFF PASS, commit
-07012bf); the top is placed, and its routing is the next work. The RTL is frozen at commit
+07012bf); the top is placed and through its clock tree and global routing, which do not meet timing
+yet (`runs/top_backend.rst`), and it has not been through a sign-off run. The RTL is frozen at commit
 4715ea9; the outlines it gives are derived in the plan. Open items are listed in
 `signoff/pending` and in the run records under `runs/`.
 
@@ -29,7 +30,7 @@ The tile is routed, streamed to GDS and signed off (SIGNOFF PASS, commit
 | Cells, tile / block as placed | about 26,000 / 225,000 | 22,005 / 220,587 | `runs/trial_synthesis.rst`, commit 4bf406d |
 | Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | specification, bench |
 | Tile clock insertion, skew | 350 ps, 80 ps | 164 ps at SS, 10 ps | tile sign-off |
-| Block insertion, skew | 595 ps, 100 ps | not measured (top not routed) | |
+| Block insertion, skew | 595 ps, 100 ps | about 626 ps at global route (462 ps to the tile pins plus the tile's 164 ps); skew not measured | `runs/top_backend.rst` |
 | Static IR drop, tile share | 0.6% | 0.40% VDD, 0.41% VSS | tile sign-off |
 | M6 demand beside the west region | 80% of usable tracks | 52% (64% in global routing) | `runs/top_place.rst` |
 | SLVT share | 25% | 0% on the routed tile (LVT and RVT only) | `make check-vt` |
