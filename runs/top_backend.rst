@@ -75,9 +75,9 @@ Results
 
 In the last run the placement met timing (+29.9 ps) and so did the tree
 (+22.6 ps), but global routing lost 160 ps, and its repair brought back more
-than a thousand tracks of overflow. The arrival at the registers, 609 ps at
-the tile's flops once the tile's own 164 ps are added to 462 ps, is over the
-limit of 595 ps. Detailed routing was started from that run and had not
+than a thousand tracks of overflow. The clock reaches the top's registers at
+609 ps and the tile's flops at about 626 ps (462 ps to the tile pins and the
+tile's own 164 ps), both over the limit of 595 ps. Detailed routing was started from that run and had not
 finished when this record was written.
 
 Next
