@@ -27,7 +27,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   SCAN_EXCLUDE=$(CURDIR)/$(BUILD)/synth/scan_exclude.txt HARDENED_BLOCKS="$(BLOCKS)" \
-  LAYOUT_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl
+  LAYOUT_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl \
+  $(if $(ROUTE_ARGS_$(LEVEL)),DETAILED_ROUTE_ARGS="$(ROUTE_ARGS_$(LEVEL))")
+
+# Detailed route of the top: the router stops once the count of violations falls slowly, which left 63 of
+# them over tiles 0 and 1. With a time limit it goes on with new starts while they gain.
+ROUTE_ARGS_rxeq := -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1 -droute_time_limit 2400
 
 # One layout script in a session of its own: $(1) script, $(2) log
 define layout_script
