@@ -30,6 +30,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */f
 
 source /opt/signoff/sdc.tcl
 
+# Tiles
+# Hold the top bits of the tiles' two power terms in their gather output at 0. The terms never reach 128,
+# so the bits are constant inside the tile, and its views carry no arc for them.
+set gather_width [llength [get_pins {g_tile[0].u_tile/gat_data[*]}]]
+set taps [expr {($gather_width - 29) / 32}]
+set power_top_bits [list [expr {32 * $taps + 7}] [expr {32 * $taps + 15}]]
+set_case_analysis 0 [get_pins [lmap bit $power_top_bits { string cat "g_tile\[*\].u_tile/gat_data\[" $bit "\]" }]]
+
 # Sample port
 set compute [at_mean_arrival clk]
 set samples [get_ports {smp_valid smp_data[*]}]

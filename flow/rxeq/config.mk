@@ -82,10 +82,14 @@ export SETUP_SLACK_MARGIN = 20
 # at global route for five ends that missed by 6 ps.
 export HOLD_SLACK_MARGIN = -1
 
-# Global route, then repair and route again in full
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+# Global route, then repair on its parasitics. A few tracks of overflow, where the band meets the tiles'
+# pins over tiles 0 and 1, are left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/post_grt.tcl
+
+# Detailed route, once more for the nets left with violations
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/post_drt.tcl
 
 # Fill every row with plain fillers. Decap cells placed after routing can break spacing to the wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

@@ -61,7 +61,8 @@ namespace eval floorplan {
   place_at [lindex $capture 0] $capture_x [snap_down [expr {$core_y1 - $capture_height}] $snap_y] MY
   place_at [lindex $capture 1] $capture_x [snap_up $core_y0 $snap_y] MY
 
-  # Stack the delay SRAMs against tile 0's channel from the south edge, pins facing west to the tone path.
+  # Stack the delay SRAMs against tile 0's channel from the south edge, pins facing west to the tone path,
+  # a row apart, since their M4 pins and blockages break the spacing rule where two of them abut.
   # Their halo meets the channel's, so that no sliver of row is left between them.
   # The rows above them stay free for the buses that turn from the west region into the north band.
   set delay [instances_of fakeregfile_64x64]
@@ -71,7 +72,7 @@ namespace eval floorplan {
   set y [snap_up $core_y0 $snap_y]
   foreach inst $delay {
     place_at $inst $delay_x $y R0
-    set y [snap_up [expr {$y + $delay_height}] $snap_y]
+    set y [snap_up [expr {$y + $delay_height + $row}] $snap_y]
   }
 
   # Keep cells out of the channels and the east strip
@@ -127,7 +128,9 @@ namespace eval floorplan {
   }
 
   # Hold each slot's transport registers and gather gate over its own tile. Spread the broadcast registers
-  # over tiles 1 to 3, hold the reference over tile 1 and the other shared ones (valid, request) over tile 0. The gather register, at the end of the chain, stands in the west region beside the engine. All of them over tiles 3 and 4 made every bus between the west region and the tiles cross
+  # over tiles 1 to 3, and hold the reference over tile 1 and the other shared ones (valid, request) over
+  # tile 0. The gather register, at the end of the chain, stands in the west region beside the engine.
+  # All of them together over tiles 3 and 4 made every bus between the west region and the tiles cross
   # tiles 0 to 3 twice, 1,400 wires in all, which the band and the M6 over the tiles could not hold.
   set middle_y0 [expr {$tile_top + $row}]
   dict for {slot instances} $slot_middle {

@@ -6,6 +6,7 @@ ifeq ($(LEVEL),rxeq)
 TILE_BUILD := build/rxeq_tile$(if $(TAPS),_taps$(TAPS))
 export TILE_VIEWS := $(CURDIR)/$(TILE_BUILD)/views
 export TILE_GDS := $(CURDIR)/$(TILE_BUILD)/final/rxeq_tile.gds
+BLOCK_GDS := $(TILE_GDS)
 VIEWS := $(TILE_VIEWS)/rxeq_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/rxeq_tile_$(corner).lib)
 
 .PHONY: tile-views check-floorplan-top
