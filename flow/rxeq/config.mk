@@ -95,5 +95,6 @@ export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/post_drt.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # Final timing on the extracted parasitics, and the tile's layout merged into the GDS
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/pre_final.tcl
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl
 export ADDITIONAL_GDS = $(TILE_GDS)
