@@ -59,7 +59,7 @@ namespace eval clock_balance {
     set inst [odb::dbInst_create $block $delay $name]
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_output]
     $output setSigType CLOCK
     [$inst findITerm A] connect [$iterm getNet]
     [$inst findITerm Y] connect $output

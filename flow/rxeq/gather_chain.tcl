@@ -66,7 +66,7 @@ namespace eval gather {
     variable or2
     set gate [odb::dbInst_create $block $or2 $name]
     if {$out eq ""} {
-      set out [odb::dbNet_create $block $name]
+      set out [odb::dbNet_create $block ${name}_output]
     }
     [$gate findITerm A] connect $a
     [$gate findITerm B] connect $b

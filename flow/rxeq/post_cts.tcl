@@ -8,7 +8,8 @@ namespace eval trunk {
   variable buffer [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
   variable made {}
 
-  # Place a new cell at x y (um) on the input net and return its output net
+  # Place a new cell at x y (um) on the input net and return its output net. Name the net apart from the
+  # cell, since a Verilog netlist keeps nets and cells in one name space.
   proc add {master name x y input} {
     variable block
     variable dbu
@@ -16,7 +17,7 @@ namespace eval trunk {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_output]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output

@@ -101,7 +101,7 @@ namespace eval wrap {
       $inst setLocation {*}[slot $row [expr {round($x0 - $k * ($x0 - $x1) / double($count - 1))}]]
       $inst setPlacementStatus FIRM
       [$inst findITerm A] connect $net
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_output]
       [$inst findITerm Y] connect $net
       lappend held $inst $net
     }
