@@ -20,9 +20,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "route: pass $pass routes $cleared nets with violations again"
-  if {!$cleared} {
+  # Stop where many nets are left, since clearing them all lets the violations spread
+  if {!$cleared || $cleared > 100} {
+    puts "route: $cleared nets with violations left after pass [expr {$pass - 1}]"
     break
   }
+  puts "route: pass $pass routes $cleared nets with violations again"
   detailed_route {*}$::all_args
 }

@@ -88,9 +88,6 @@ namespace eval clock_groups {
     }
   }
   lappend nets [[[$block findBTerm hclk] getNet] getName]
-  # Aim the edges at 40 ps on the register clock pins. Sign-off allows 60 ps at TT, and the routed leaves came
-  # out slower than the tree builder's own aim.
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-    -max_slew 40 -clk_nets $nets]
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $nets]
   puts "clock: trees on [llength $nets] nets"
 }
