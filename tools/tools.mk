@@ -25,7 +25,7 @@ endef
 # The stock layout flow on the router, with stages called by name
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
-  OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+  OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   SCAN_EXCLUDE=$(CURDIR)/$(BUILD)/synth/scan_exclude.txt HARDENED_BLOCKS="$(BLOCKS)" \
   LAYOUT_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl \
   $(if $(ROUTE_ARGS_$(LEVEL)),DETAILED_ROUTE_ARGS="$(ROUTE_ARGS_$(LEVEL))")
