@@ -24,6 +24,11 @@ BLOCKS := $(BLOCKS_$(LEVEL))
 # Cells that synthesis and layout leave alone: no scan twin, latches, and the platform's own list
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
+# The top's repair may size its scan flops. An SDFHx1 drives the broadcast and gather buses across the tiles
+# with edges of over 500 ps at SS.
+LAYOUT_DONT_USE_rxeq := $(patsubst SDF*,SDFL*,$(DONT_USE))
+LAYOUT_DONT_USE := $(or $(LAYOUT_DONT_USE_$(LEVEL)),$(DONT_USE))
+
 # Sources in the order every tool reads them, the package copied for another TAPS
 PACKAGE := $(if $(TAPS),$(BUILD)/rtl/rxeq_pkg.sv,rtl/rxeq_pkg.sv)
 RTL := $(PACKAGE) $(filter-out rtl/rxeq_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/models/*.sv))
@@ -71,7 +76,7 @@ synth: $(NETLIST)
 
 # Floorplan: outline, pins, scan flops, taps and power grid
 $(BUILD)/floorplan.sha: FORCE $(NETLIST) $(VIEWS)
-	$(call stamp,$(NETLIST) $(BUILD)/synth/scan_exclude.txt $(VIEWS) $(LAYOUT),$(DONT_USE))
+	$(call stamp,$(NETLIST) $(BUILD)/synth/scan_exclude.txt $(VIEWS) $(LAYOUT),$(LAYOUT_DONT_USE))
 
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.sha
 	@echo "floorplan: $(LEVEL)"

@@ -65,6 +65,7 @@ export TNS_END_PERCENT = 100
 # Clock tree: the tree builder for the registers, a trunk of its own to the tile pins, balanced to the
 # tiles' insertion of 164 ps at SS, as their routed views give it
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_DELAY = BUFx4_ASAP7_75t_L

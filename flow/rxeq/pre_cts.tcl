@@ -88,6 +88,10 @@ namespace eval clock_groups {
     }
   }
   lappend nets [[[$block findBTerm hclk] getNet] getName]
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $nets]
+
+  # Cap the leaves at 24 registers. The tree builder filled them to 37, for 31 ps at placement, and the routed
+  # leaves of 34 registers and 70 fF then gave 67 ps at TT, over the limit of 60.
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets $nets]
   puts "clock: trees on [llength $nets] nets"
 }
