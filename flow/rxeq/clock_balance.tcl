@@ -63,11 +63,8 @@ namespace eval clock_balance {
     $output setSigType CLOCK
     [$inst findITerm A] connect [$iterm getNet]
     [$inst findITerm Y] connect $output
-    set kept [[$iterm getInst] isDoNotTouch]
-    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $output
-    [$iterm getInst] setDoNotTouch $kept
     $inst setDoNotTouch 1
   }
 
@@ -83,31 +80,12 @@ namespace eval clock_balance {
     }
     set input [[$cell findITerm A] getNet]
     set output [$iterm getNet]
-    set kept [[$iterm getInst] isDoNotTouch]
-    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $cell setDoNotTouch 0
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
     $iterm connect $input
-    [$iterm getInst] setDoNotTouch $kept
     return 1
-  }
-
-  # Name of the first clock cell ahead of an input, past any delay cells
-  proc source_of {iterm} {
-    while 1 {
-      set driver ""
-      foreach candidate [[$iterm getNet] getITerms] {
-        if {[$candidate getIoType] eq "OUTPUT"} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "" || ![string match clock_delay_* [$driver getName]]} {
-        return [expr {$driver eq "" ? "" : [$driver getName]}]
-      }
-      set iterm [$driver findITerm A]
-    }
   }
 
   # Delay each group's root until the group is clocked the tiles' own insertion after the tile pins, a few
@@ -120,28 +98,10 @@ namespace eval clock_balance {
     set goal $::env(TILE_INSERTION)
     set tolerance $::env(TRUNK_TOLERANCE)
     set trunk [[$block findInst clock_trunk_root] findITerm A]
-    set west [[$block findInst clock_trunk_west] findITerm A]
     set added 0
     for {set step 0} {$step < 40} {incr step} {
       set tile_mean [stage::mean_arrival $tile_pins]
       set gaps [dict map {group mean} [group_means $registers] { expr {$mean - $tile_mean - $goal} }]
-
-      # Delay the west port buffer by what every group behind it lacks, so that those groups share their
-      # delay cells. Chains of their own left 350 ps of clock path apart, and the 5% derate on it took 45 ps
-      # from paths between groups.
-      set lacking {}
-      dict for {group gap} $gaps {
-        if {[source_of [dict get $clock_balance::roots $group]] eq "clock_trunk_west"} {
-          lappend lacking [expr {-$gap}]
-        }
-      }
-      if {[llength $lacking] && [tcl::mathfunc::min {*}$lacking] > 30} {
-        for {set cell 0} {$cell < int([tcl::mathfunc::min {*}$lacking] / 30)} {incr cell} {
-          delay_before clock_delay_${stage}_${step}_west_[incr added] $west
-        }
-        estimate_parasitics -$estimate
-        continue
-      }
       set settled 1
       set late 0
       dict for {group gap} $gaps {
