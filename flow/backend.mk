@@ -1,6 +1,6 @@
 # Back-end stages
 
-.PHONY: cts grt route fill final views power-sources
+.PHONY: cts grt route eco fill final views power-sources
 
 # Clock tree, and the repair behind it
 $(BUILD)/cts.sha: FORCE $(BUILD)/place.def
@@ -35,13 +35,30 @@ $(BUILD)/route.def: $(BUILD)/route.sha
 	@echo "route: $(LEVEL)"
 	@$(ORFS) do-5_2_route > $(BUILD)/logs/route.log 2>&1 || { tail -30 $(BUILD)/logs/route.log; exit 1; }
 	@grep -hE "DRT-0199|^route:" $(ORFS_LOGS)/5_2_route.log | tail -3 | sed 's/^/route: /'
+	$(if $(ECO_TCL),@cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_drt.odb)
 	@LAYOUT_DB=$(ORFS_RESULTS)/5_2_route.odb LAYOUT_DEF=$@ $(call layout_script,scripts/write_def.tcl,$(BUILD)/logs/route_def.log)
 
 route: $(BUILD)/route.def
 
+# Last repairs on the routed layout, at a level that has a script for them
+ECO_TCL := $(wildcard flow/$(LEVEL)/eco.tcl)
+ROUTED_DEF := $(if $(ECO_TCL),$(BUILD)/eco.def,$(BUILD)/route.def)
+
+$(BUILD)/eco.sha: FORCE $(BUILD)/route.def
+	$(call stamp,$(BUILD)/route.def $(LAYOUT) $(ECO_TCL))
+
+$(BUILD)/eco.def: $(BUILD)/eco.sha
+	@echo "eco: $(LEVEL)"
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/logs/eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/eco.log; exit 1; }
+	@grep -hE "^(eco|routed):" $(BUILD)/logs/eco.log || true
+	@LAYOUT_DB=$(ORFS_RESULTS)/5_2_route.odb LAYOUT_DEF=$@ $(call layout_script,scripts/write_def.tcl,$(BUILD)/logs/eco_def.log)
+
+eco: $(BUILD)/eco.def
+
 # Fill
-$(BUILD)/fill.sha: FORCE $(BUILD)/route.def
-	$(call stamp,$(BUILD)/route.def $(LAYOUT))
+$(BUILD)/fill.sha: FORCE $(ROUTED_DEF)
+	$(call stamp,$(ROUTED_DEF) $(LAYOUT) $(ECO_TCL))
 
 $(BUILD)/fill.def: $(BUILD)/fill.sha
 	@echo "fill: $(LEVEL)"
