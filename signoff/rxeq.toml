@@ -69,3 +69,9 @@ reason = "the layout flow swaps the top's own flops to scan flops and stitches i
 module = "rxeq_power"
 text = ["if (energy[pol][16:14] != 3'd0)"]
 reason = "de-rotated samples stay within +-90, so dI**2 + dQ**2 + 64 stays below 2**14 and the clamp to 127 never acts"
+
+# write data above the widest field, and the sequential flag of a transfer
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "no register field lies above bit 19 and unlisted bits are ignored on writes; a transfer is taken whenever ahb_trans[1] is set, so sequential and non-sequential transfers are alike"
