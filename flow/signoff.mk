@@ -15,7 +15,8 @@ signoff-tile:
 signoff-top: signoff-tile
 	@$(MAKE) --no-print-directory LEVEL=rxeq final
 	signoff run signoff/rxeq.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rxeq
-	@$(MAKE) --no-print-directory LEVEL=rxeq SIGNOFF_OUT_rxeq=$(SIGNOFF_OUT)/rxeq SIGNOFF_OUT_rxeq_tile=$(SIGNOFF_OUT)/rxeq_tile checks reset-x
+	@$(MAKE) --no-print-directory LEVEL=rxeq SIGNOFF_OUT_rxeq=$(SIGNOFF_OUT)/rxeq SIGNOFF_OUT_rxeq_tile=$(SIGNOFF_OUT)/rxeq_tile \
+	  checks scan-shift reset-x-top reset-x
 
 # Both levels, one whole sign-off run at a time
 signoff: signoff-top
