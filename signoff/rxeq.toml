@@ -75,3 +75,24 @@ reason = "de-rotated samples stay within +-90, so dI**2 + dQ**2 + 64 stays below
 what = "unread_input"
 names = ["ahb_trans[0]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "no register field lies above bit 19 and unlisted bits are ignored on writes; a transfer is taken whenever ahb_trans[1] is set, so sequential and non-sequential transfers are alike"
+
+# the handshake between the fabric and the compute side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_cfg.ack"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop rxeq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.frs", "u_cfg.crs"]
+reason = "each side's reset state, through a two-flop rxeq_sync, so that the other side drops a transfer in flight"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cross_addr", "u_ahb.cross_wdata", "u_ahb.cross_write"]
+reason = "held from before req rises until ack is seen; the compute side lands them only while its synchronized req is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.cross_rdata", "u_cfg.cross_error"]
+reason = "held from before ack rises until req falls; the fabric side takes them only once its synchronized ack is high"
