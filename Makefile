@@ -42,7 +42,7 @@ NETLIST := $(BUILD)/synth/$(LEVEL).v
 # Layout scripts of every stage up to routing; the routed layout's repairs count from the stage that runs them
 LAYOUT := flow/$(LEVEL)/config.mk $(filter-out %/eco.tcl,$(wildcard flow/$(LEVEL)/*.tcl)) $(wildcard flow/common/*.tcl) $(SDC)
 
-.PHONY: all synth floorplan gplace place image counts check-floorplan check-layout ci-flow equiv lint bench ci clean FORCE
+.PHONY: all synth floorplan gplace place image image-final counts check-floorplan check-layout ci-flow equiv lint bench ci clean FORCE
 all: place counts
 
 # Views of the hardened blocks, set by the level that places them
@@ -115,15 +115,23 @@ $(BUILD)/place.def: $(BUILD)/place.sha
 
 place: $(BUILD)/place.def
 
-# Picture of the placement, drawn by OpenROAD from the DEF
+# Pictures of the placement and of the final layout, drawn by OpenROAD from their DEF
 IMAGE_LEFS = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) $(filter %.lef,$(VIEWS))
-$(BUILD)/place.png: $(BUILD)/place.def
+define layout_image
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1 || { tail -20 $(BUILD)/logs/image.log; exit 1; }
 	@echo "image: $@"
+endef
+
+$(BUILD)/place.png: $(BUILD)/place.def
+	$(layout_image)
+
+$(BUILD)/final.png: $(BUILD)/final/$(LEVEL).def
+	$(layout_image)
 
 image: $(BUILD)/place.png
+image-final: $(BUILD)/final.png
 
 # Cell counts by unit, from the netlist and from the latest placement
 counts: $(NETLIST)
