@@ -88,7 +88,7 @@ VIEW_SS := slow
 VIEW_TT := typical
 VIEW_FF := fast
 TILE_VIEWS_DIR := build/$(TILE)$(TAPS_SUFFIX)/views
-check-liberty: LEVEL := $(TILE)
+check-liberty: override LEVEL := $(TILE)
 check-liberty: MACROS :=
 check-liberty: BLOCKS :=
 check-liberty:
