@@ -116,6 +116,12 @@ puts "eco: [llength $leaves] clock buffers over $clock_slew ps at SS"
 # nets back to the router, which left over 1,000 violations in the band over tiles 0 and 1.
 set steady {-skip_cell_moves -skip_placing_again}
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp {*}$steady
+# Repair hold on the compute inputs against data 30 ps early. Sign-off's timer clocks the port registers
+# and the tile pins behind the trunk up to 38 ps later than this one, and found them 22 ps short at FF.
+source /opt/signoff/sdc.tcl
+set compute [at_mean_arrival clk]
+set inputs [get_ports {smp_valid smp_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$compute -min -30 $inputs
 repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent 2 {*}$steady
 
 # Legalize only the new and changed cells, with every other cell locked where it stands
@@ -146,7 +152,9 @@ set all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*
 detailed_route {*}$all_args
 source [file join [file dirname [info script]] post_drt.tcl]
 
-# Time the result on its extracted wires
+# Time the result on its extracted wires, under the constraints as sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 eco::extract 5_4_eco
 stage::report eco
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
