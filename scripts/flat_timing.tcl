@@ -32,7 +32,9 @@ foreach {side delay} {setup max hold min} {
   set slack [worst_slack -$delay]
   set found [expr {[string is double -strict $slack] && abs($slack) < 1e9}]
   if {$found} {
-    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+    # One path comes from each group, so take the one with the least slack
+    set paths [lmap path [find_timing_paths -path_delay $delay -group_path_count 1] { list [get_property $path slack] $path }]
+    set path [lindex [lsort -real -index 0 $paths] 0 1]
     puts "flat_timing: worst $side path ends at [get_full_name [get_property $path endpoint]]"
     set figure [format "%.1f ps" $slack]
   } else {
