@@ -129,8 +129,10 @@ First review
      - The gather carries one row's error, the tile scan chains run through
        the tiles, and M6 demand at four taps is budgeted under 80%.
      - M6 demand of the first top placement (``runs/top_place.rst``: 52% of
-       the usable tracks at TAPS 4, 64% in global routing); the top's routing
-       is not done yet.
+       the usable tracks at TAPS 4, 64% in global routing), and the top's
+       routing at commit 78d9d69 (``runs/top_signoff.rst``: 111 tracks of
+       overflow at global route, no violations after detailed routing, and
+       sign-off's routing check passes).
    * - R13
      - The tile's IR run fed its M5 straps along their whole length while the
        top fed the tile at the same pins, so the drop along M5 was counted
@@ -139,8 +141,9 @@ First review
      - Top M6 straps at a fixed pitch of about 10 um over the tiles, and the
        tile's analysis fed only at those crossing points.
      - Tile sign-off fed at the top's strap crossings
-       (``runs/tile_signoff.rst``: 0.41%); the top's figure waits for its
-       routing.
+       (``runs/tile_signoff.rst``: 0.41%), and the top's sign-off run at
+       commit 78d9d69 (``runs/top_signoff.rst``: 8.01%, against its share of
+       1.4%, an open item).
 
 Second review
 -------------

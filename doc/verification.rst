@@ -288,6 +288,33 @@ a copy of the netlist and simulate that copy against the intact chain
 lengths. The target must then fail, with the chain's output unknown from its
 length on.
 
+Scan shift and reset of the routed top
+--------------------------------------
+
+``make LEVEL=rxeq scan-shift`` does the same for the block. It writes the
+netlists of the routed top and the routed tile and traces chains 0 to 3 from
+the block's ``scan_in`` through each tile instance in turn, along the tile's
+own chains, to the block's ``scan_out``, and chains 4 to 7 through the top's
+own flops. Only the synchronizer flops may be on no chain. The bench
+``tests/scan/top_scan_shift_tb.sv`` runs the top and tile netlists with the
+SRAM models and shifts a random pattern through all eight chains, each shift
+with one ``clk`` edge and one ``hclk`` edge 2 ns later. The layout at commit
+78d9d69 gives chains of 6,576, 6,576, 6,568 and 6,576 flops through the tiles
+and 1,619, 1,618, 1,619 and 67 flops in the top. ``SCAN_CUT=N`` breaks chain
+``N`` at its middle flop, inside a renamed copy of the tile where that flop is
+in a tile, and the target then fails on that chain alone.
+
+``make LEVEL=rxeq reset-x-top`` runs ``tests/reset/top_reset_x_tb.sv`` on the
+same netlists from X. Both resets fall with the functional inputs at their
+reset values. ``soft_valid`` and ``soft_data`` must be known from the third
+``clk`` edge after ``rst_n`` falls, and ``ahb_readyout`` and ``ahb_resp`` from
+the third ``hclk`` edge after ``hresetn`` falls. After the release the bench
+reads ``STATUS`` and applies a second compute reset. ``RESET_OPEN=PORT``
+opens the data input of the flop that drives that output in a copy of the
+netlist, and the target must then fail. ``scan_out[7]`` stays unknown after
+reset, because its chain ends in an address register of the AHB-Lite slave,
+which has no reset. It is not checked.
+
 Mutants
 -------
 

@@ -106,9 +106,37 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 0
      - 0
      - 5,911 die
+   * - Top, scan flops sized, leaves of 24 (:doc:`top_signoff`)
+     - top, 4
+     - global route
+     - -77.9
+     - -3,642
+     - -0.6
+     - 111 tracks
+     -
+     -
+   * - Top sign-off, 8c1c965 (:doc:`top_signoff`)
+     - top, 4
+     - GDS, sign-off FAIL
+     - -42.7
+     - -133
+     - -22.4
+     - 111 tracks at global route
+     - 0
+     - 62,328 die
+   * - Top sign-off, 78d9d69 (:doc:`top_signoff`)
+     - top, 4
+     - GDS, SIGNOFF OPEN
+     - -41.8
+     - -126
+     - -4.8
+     - 111 tracks at global route
+     - 0
+     - 62,328 die
 
-``signoff.csv`` holds the figures that the sign-off command recorded, and
-``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements.
+``signoff.csv`` holds the figures that the sign-off command recorded.
+``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
+``rxeq_route.png`` and ``rxeq_tile_route.png`` the final layouts.
 
 .. toctree::
 
@@ -117,3 +145,4 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    top_place
    top_backend
    tile_signoff
+   top_signoff
