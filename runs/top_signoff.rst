@@ -59,6 +59,15 @@ Each of these was judged at global or detailed route and taken back:
      - 1,361 hold buffers at global route, 643 nets left with violations
    * - Slew repair and free sizing in the routed repair stage
      - 231 to 1,024 nets back to the router, over 1,000 violations left
+   * - The gather register clocked 50 ps after the other groups, against the
+       gather chain's setup miss
+     - -79.6 ps and -2.0 ns at global route, but detailed routing left 519
+       nets with violations after its 40 minutes
+
+Every change that moved the clock tree or added cells in the north band
+before routing changed the detailed route of the band over tiles 0 and 1,
+which converged to no violations only in the layout recorded here. That band
+has too little routing margin for the fixes that remain.
 
 Sign-off
 --------
