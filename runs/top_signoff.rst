@@ -188,7 +188,7 @@ it gained.
 
 The gap is not only on the clock. On the reset from the top's register into
 tile 0's ``rst_n`` at FF, the router's timer reads +31.0 ps of hold and
-sign-off -4.8 ps, on the same extracted parasitics of a net that runs past
+sign-off -4.8 ps, on a net that runs past
 all eight tiles. A further hold margin of 6 ps on every end in the repair
 stage (469 hold buffers, 876 nets routed again, clean) still left 7 such ends
 at -6.5 ps, so that margin was not kept.
