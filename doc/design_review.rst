@@ -198,3 +198,58 @@ Second review
        edge, and software writes timing-critical settings while idle.
      - ``+test=ahb`` sweeps the ``hclk`` phase so both outcomes of each
        synchronizer occur, with the model following each.
+
+Review of the transport change
+------------------------------
+
+The split gather, the broadcast copies and a reset register for each tile were
+reviewed against the plan and the requirements alone, before the RTL changed,
+after the top's sign-off run at commit 78d9d69. The review reported failing
+cases only. It found none in the split gather, since the OR of two half
+registers loaded at ``g + 9`` equals the OR of all eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - With a reset register beside each tile, nine registers would sample
+       the asynchronous fall of the synchronizer's output over about 500 um,
+       so for about a quarter of assertion times the near tiles would enter
+       reset one edge before the far ones. For a cycle the slots would
+       disagree, and ``soft_data`` could be nonzero with ``soft_valid`` low.
+     - high
+     - Dropped. One register samples the fall and drives every tile, as
+       before. Its hold into the tiles is closed by the clock distribution and
+       the hold repair instead.
+     - ``+test=resets`` (``rst_n`` asserted in mid-traffic), ``make
+       reset-x-top`` on the routed top, and sign-off hold at SS and FF in
+       both modes on ``rstn_tile``.
+   * - T2
+     - Registers with equal inputs (the broadcast copies) can be merged by
+       synthesis, which would rebuild the single register and its slew misses.
+     - medium
+     - Synthesis keeps equal registers (every register is kept by name).
+     - Sign-off's ``rtl`` check pairs every RTL register with one in the
+       netlist, and its ``electrical`` check covers the ``cup_data`` pins.
+   * - T3
+     - Shorter paths do not remove a hold miss. A register a few um from a
+       tile pin, clocked up to 20 ps early, can still miss the tile's 0 ps
+       minimum input budget.
+     - medium
+     - Hold is closed at its cause, the clock distribution, and by the layout's
+       hold repair on a timer that agrees with sign-off.
+     - Sign-off hold at SS and FF in ``func`` and ``shift``, and ``make
+       flat-timing`` at the top.
+   * - T4
+     - About 600 more flops (three broadcast copies and a second gather
+       register) raise the top's utilization by some 1.3 points over its 53%.
+     - low
+     - Accepted within the floorplan check's two points. The outline stays
+       frozen.
+     - ``make LEVEL=rxeq check-floorplan-top`` on the new placement.

@@ -358,15 +358,19 @@ The update loop, from the engine's request at edge ``g``:
      - tile captures the errors (first request of a group)
    * - g + 8
      - tile's gather output register
-   * - g + 9, g + 10
-     - westward gather reduction; engine input register
+   * - g + 9
+     - gather reduction: tiles 4 to 7 ORed into a register over tile 4, tiles 0
+       to 3 into a register over tile 0
+   * - g + 10
+     - engine input register (OR of the two halves)
    * - g + 11, g + 12
      - products ``e x_j``; rounding (reads ``MU``)
    * - g + 13
      - write (reads ``ADAPT_EN``)
 
-The broadcast at edge ``b`` reaches the tile's input register at ``b + 2`` and
-its coefficient copy at ``b + 3``.
+The broadcast at edge ``b`` is registered at ``b + 1`` in one middle register
+for each pair of tiles, placed between the two, and reaches the tile's input
+register at ``b + 2`` and its coefficient copy at ``b + 3``.
 
 Resets
 ------
@@ -459,7 +463,8 @@ register groups (the block's 100 ps less the tile's 80 ps).
      - Budget, min and max (ps)
    * - ``smp_*``, ``ref_*``, ``cup_*``, ``gat_sel``, ``gat_row``,
        ``first_slot``
-     - middle register of the north band, up to 240 um away
+     - middle register of the north band, up to 240 um away (the broadcast
+       copy of its pair of tiles, about 30 um)
      - 65 + 144 + 15 + 20 = 244
      - input 0, 250
    * - ``rst_n``, ``scan_en``
@@ -467,7 +472,8 @@ register groups (the block's 100 ps less the tile's 80 ps).
      - 65 + 282 + 15 + 20 = 382
      - input 0, 390
    * - ``gat_data``
-     - 240 um to the OR of eight and its register in the north band
+     - up to 180 um along the OR chain of its half to the half's register
+       over tile 0 or tile 4
      - 144 + 60 + 20 + 15 + 20 = 259
      - output 0, 260
    * - ``west_*``, ``scan_in``; ``east_*``, ``scan_out``
@@ -525,6 +531,16 @@ scan flops adds 239.6 um2. With 3% for repair and the taps of each row, 58% at
 an aspect of 1.75 gives a core of 56.376 x 98.820 um (rounded to four sites and
 two rows), and with a margin of 1.08 um on each side a die of
 58.536 x 100.980 um. The tile placed at 57.7% on it.
+
+After freeze the top's transport changed twice, on the top's sign-off run at
+commit 78d9d69 (``runs/top_signoff.rst``). The gather path from tile 7 to a
+single register in the west region missed setup by 41.8 ps at SS, so the OR of
+the tiles' answers is split into two halves, each a chain of two-input gates
+ending in a register over its last tile, and the engine ORs the two registers.
+The broadcast register drove 81 tile pins past the 320 ps slew limit, so it is
+copied once for each pair of tiles. Neither change moves an edge of the
+specification, and the tile is unchanged. A copy of the reset register for each
+tile was considered and dropped (review finding T1 in :doc:`design_review`).
 
 The top's own 32,872 cells cover 4,402 um2 without the SRAMs. The outline
 allows 15% for scan flops, taps, port buffers and repair, and the five SRAMs

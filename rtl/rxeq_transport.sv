@@ -8,8 +8,8 @@ module rxeq_transport #(
   // Broadcast
   input  logic [1:0]                   bc_row,
   input  logic [8*(4*TAPS+2)-1:0]      bc_data,
-  output logic [1:0]                   cup_row,
-  output logic [8*(4*TAPS+2)-1:0]      cup_data,
+  output logic [1:0]                   cup_row [4],
+  output logic [8*(4*TAPS+2)-1:0]      cup_data [4],
 
   // Gather request
   input  logic [2:0]                   rq_slot,
@@ -35,15 +35,15 @@ module rxeq_transport #(
 
   localparam int GW = 32 * TAPS + 29;
 
-  logic [GW-1:0] gathered;
-
   // None of these registers is reset. Each takes its source's reset value one edge
   // after the source, and rq_on holds every gat_sel low while the engine is in reset.
 
-  // Broadcast middle register
+  // Broadcast middle registers, one copy for each pair of tiles
   always_ff @(posedge clk) begin
-    cup_row <= bc_row;
-    cup_data <= bc_data;
+    for (int p = 0; p < 4; p++) begin
+      cup_row[p] <= bc_row;
+      cup_data[p] <= bc_data;
+    end
   end
 
   // Request middle register, slot decoded one-hot
@@ -54,17 +54,28 @@ module rxeq_transport #(
     gat_row <= rq_row;
   end
 
-  // OR the eight tiles' answers
-  always_comb begin
-    gathered = '0;
-    for (int t = 0; t < 8; t++) begin
-      gathered = gathered | tile_gat_data[GW*t +: GW];
+  // OR each half of the tiles' answers in a chain of two-input gates toward its register. The links are
+  // kept, so that synthesis leaves one gate beside each tile and the band carries one copy of each half.
+  (* keep *) logic [GW-1:0] chain [8];
+
+  for (genvar t = 0; t < 8; t++) begin : g_chain
+    if (t == 3 || t == 7) begin : g_end
+      assign chain[t] = tile_gat_data[GW*t +: GW];
+    end else begin : g_link
+      assign chain[t] = chain[t+1] | tile_gat_data[GW*t +: GW];
     end
   end
 
+  // Register each half over its last tile, then join them for the engine
+  logic [GW-1:0] gat_west;
+  logic [GW-1:0] gat_east;
+
   always_ff @(posedge clk) begin
-    gat_in <= gathered;
+    gat_west <= chain[0];
+    gat_east <= chain[4];
   end
+
+  assign gat_in = gat_west | gat_east;
 
   // Eastward middle register
   always_ff @(posedge clk) begin
