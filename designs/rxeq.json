@@ -71,7 +71,7 @@
       "+test=gaps +seed=3",
       "+test=frames +seed=4",
       "+test=first +seed=5",
-      "+test=resets +seed=6",
+      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=regs +seed=7",
       "+test=ahb +seed=8",
       "+test=preload +seed=9",

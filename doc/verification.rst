@@ -58,7 +58,20 @@ own::
      - capture entries read back after each capture
    * - ``+cut_step=N``
      - 290
-     - picoseconds between reset assertions in ``resets``
+     - picoseconds between reset assertions across a transfer in ``resets``,
+       and a third of the step used at the exact minimum lengths
+   * - ``+reset_step=N``
+     - 250
+     - picoseconds between the assertion phases of the minimum-length resets
+       in ``resets``, over one ``hclk`` period
+   * - ``+fault=NAME``
+     -
+     - injects one of the faults listed under Reset, crossing and throughput
+       rules, after which the run must fail
+   * - ``+verilator+rand+reset+2 +verilator+seed+N``
+     -
+     - starts every register of the block and the SRAM models at a random
+       value (the simulator's own plusargs)
    * - ``+rounds=N``
      - 6
      - rounds of ``adapt`` and ``power``
@@ -133,7 +146,8 @@ Runs
    * - ``workload``
      - Sustained full-rate traffic with adaptation on, the power workload.
        Prints ``FIGURE symbols_per_cycle`` from the first to the last valid
-       output, 8.0 at full rate.
+       output, and fails unless every valid word sent comes out in one
+       unbroken run of valid outputs, which is 8.0 symbols a cycle.
    * - ``slots``
      - Preloaded weights on every tap and on the power terms, so that slots 0
        to ``T - 2`` show the wrapped values bit for bit, at full rate, with
@@ -155,13 +169,18 @@ Runs
        with ``hresetn`` high. After both, ``STATUS`` and a refused access at
        that edge.
    * - ``resets``
-     - Each reset alone and both together in traffic at their minimum lengths
-       from a random start state. ``rst_n``, ``hresetn`` and both asserted at
+     - Each reset alone and both together in traffic from a random start
+       state, first held a little over their minimum lengths and then for
+       exactly those lengths. ``rst_n``, ``hresetn`` and both asserted at
        steps of 290 ps from two cycles before a write to twelve cycles after
        it, and ``hresetn`` at steps of 50 ps around the edge at which the
-       request rises. After each, every setting is read back. A cut write must
-       have landed whole or not at all, and no other setting may change.
-       Writes driven onto the bus while ``hresetn`` is low must be ignored.
+       request rises. The same again at exact minimum lengths every 870 ps,
+       where a quarter of the transfers are reads of ``CAP_RDDATA``. After
+       each, every setting is read back. A cut write must have landed whole or
+       not at all, a cut read must have stepped ``CAP_RDADDR`` at most once,
+       and no other setting may change. Writes driven onto the bus while
+       ``hresetn`` is low must be ignored. The run brings the block up from
+       random register contents with both resets at their minimum lengths.
    * - ``regs``
      - Reset values, every register with all bits set, random bits and zero,
        every coefficient, ERROR for each wrong size, unaligned address,
@@ -196,6 +215,179 @@ Runs
        such term. A burst of symbols past full scale then clips at the
        converter's rails and must take both power terms to 60 or more (63 is
        their largest value).
+
+Reset, crossing and throughput rules
+------------------------------------
+
+The reset rules of :doc:`plan` (Resets) and :doc:`interface` (The crossing,
+Requests on one resource), and the rate of eight symbols a compute cycle, are
+covered by the runs in the table. Every run compares the soft values and, while
+the model follows the bus, every AHB response with the model, so a word
+accepted while the compute side is held or a setting that survives a compute
+reset shows up as a mismatch without a check of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Rule
+     - Runs
+     - What is driven and checked
+   * - ``rst_n`` alone
+     - ``resets``, ``first``, ``slots``
+     - ``hresetn`` stays high, and every setting reads back at its reset
+       value afterwards. With ``rst_n`` alone still low, ``STATUS`` reads 1
+       and a compute-side access gets ERROR (``first``, after ``hresetn`` has
+       been released).
+   * - ``hresetn`` alone
+     - ``resets``
+     - The compute side runs on. Soft values are compared through the reset,
+       and every setting and some coefficients read back unchanged. Writes
+       driven onto the bus during the reset are ignored.
+   * - Either reset in mid-traffic
+     - ``resets``, ``first``
+     - Words at full or random rate run through each assertion and release.
+       After ``rst_n`` the first word accepted is the one at ``k + 4``.
+   * - First access after ``rst_n``
+     - ``first``, ``resets``
+     - An access at ``h + 1`` gets ERROR. A write at ``h + 2`` is taken at
+       exactly that edge and read back. ``first`` does this at one phase of
+       the two clocks, and ``resets`` at ten phases for each of
+       ``rst_n`` alone and both resets, half of them at each edge.
+   * - First access after ``hresetn``
+     - ``first``, ``resets``
+     - A write of ``CAP_RDADDR`` at the first ``hclk`` edge with ``hresetn``
+       high is taken at that edge and read back, at ten phases. After both
+       resets, a compute-side access at that edge gets ERROR because
+       ``rst_n`` is still low.
+   * - Minimum lengths, alone and together
+     - ``resets``
+     - ``rst_n`` is held for exactly 12 ``clk`` cycles (10.667 ns, more than
+       4 ``hclk`` cycles) and ``hresetn`` for exactly 4 ``hclk`` cycles,
+       alone and asserted at the same instant, at ten phases 250 ps apart
+       over the ``hclk`` period. The bring-up of the run uses the same
+       lengths.
+   * - Random start state
+     - ``resets``
+     - Before each reset the bench writes random settings, frame settings and
+       coefficients, runs random traffic and starts a capture, in ``first``
+       and ``resets`` alike. ``resets`` also starts with every register of
+       the block at a random value.
+   * - Each cycle of a transfer
+     - ``resets``
+     - ``rst_n`` (held long) and ``hresetn`` (low over four or five ``hclk``
+       edges) are asserted every 290 ps from two ``hclk`` cycles before a
+       write's address phase to twelve after it, and both together every
+       870 ps. The three are then repeated every 870 ps over the same span
+       with each reset held for exactly its minimum length, where a quarter
+       of the transfers are reads of ``CAP_RDDATA``. No transfer may hang or
+       be replayed, every ERROR lasts two cycles, and the settings are read
+       back as in the ``resets`` row of the Runs table.
+   * - Eight symbols a compute cycle, sustained
+     - ``workload``
+     - 6000 cycles of full-rate traffic with adaptation on. The run fails
+       unless every valid word comes out and the valid outputs form one
+       unbroken run.
+
+The cut sweep of ``hresetn`` alone runs with traffic stopped, because a cut
+write that lands in the block before the model adopts it would move the
+coefficients or the data path ahead of the model. ``hresetn`` in traffic is
+covered by the phase sweep, whose write is to ``CAP_RDADDR``.
+
+Results
+~~~~~~~
+
+Every run passed at every tap count with
+``make bench-taps BENCH_DIR=build/verif/bench_taps BENCH_THREADS=4`` on the RTL
+of commit 031ddbb, with this testbench and run list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - TAPS 2
+     - TAPS 3
+     - TAPS 4
+     - Figures at TAPS 4
+   * - ``workload``
+     - pass
+     - pass
+     - pass
+     - 6000 words in, 6000 out over 6000 cycles, 8.000 symbols a cycle
+       (the same at TAPS 2 and 3)
+   * - ``first``
+     - pass
+     - pass
+     - pass
+     - 27,995 output words and 9,822 bus cycles compared
+   * - ``resets``
+     - pass
+     - pass
+     - pass
+     - 179,924 output words and 53,566 bus cycles compared, 5,015 reads
+       checked
+   * - the nine other runs
+     - pass
+     - pass
+     - pass
+     -
+
+The twelve runs took 25.4 s and 30.2 s at TAPS 4 in two timings on a machine
+with a load average of about 7, of which ``resets`` took 8.5 s and 9.4 s. The
+design description allows 40 s. The sign-off bench check
+(``signoff run signoff/rxeq.toml --only design,bench``) passed on the same
+lines in its own build, with ``bench_symbols_per_cycle`` at 8. It accepts at
+most twelve runs, which is why the minimum-length sweeps are part of
+``resets`` rather than a run of their own. ``resets`` also passed once with
+``+period_ns=0.8``, where the 4 ``hclk`` cycles set the minimum length of
+``rst_n``.
+
+Fault runs
+~~~~~~~~~~
+
+Each check added for these rules was seen to fail on a fault that the bench
+injects with ``+fault=NAME``. Repeat a fault run with the plusargs of the run's
+line and the fault, for example
+``build/bench_taps/4/obj/bench +test=workload +seed=1 +fault=gap``. The lines
+below are from TAPS 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Fault
+     - What the bench does
+     - First failure
+   * - ``gap``
+     - ``workload`` leaves one word out of the full-rate stream
+     - ``mismatch: throughput of 7.9987 symbols a cycle, not 8 (5999 words
+       in, 5999 out over 6000 cycles)``
+   * - ``early``
+     - ``resets`` places the access that must be accepted after ``rst_n`` at
+       ``h + 1``, and expects the first access after ``hresetn`` one edge
+       early
+     - ``mismatch: access after rst_n: error 1, taken at hclk edge 39041 for
+       h + 1``. With ``+soft_check=0 +max_errors=100000`` all ten acceptance
+       points after ``rst_n`` and all ten after ``hresetn`` fail.
+   * - ``late``
+     - ``resets`` places every access that must be refused at ``h + 2``
+     - ``mismatch: access at h + 2 (hclk edge 38748) after rst_n was
+       accepted``. All ten refusals after ``rst_n`` and the ten at the first
+       edge after both resets fail.
+   * - ``replay``
+     - ``resets`` reads ``CAP_RDDATA`` once more behind each fabric reset
+       that cuts such a read
+     - ``mismatch: register 028 holds 00000001 after a cut read of
+       CAP_RDDATA, expected 000003ff or 00000000``, in 7 of the cut reads.
+
+Not covered
+~~~~~~~~~~~
+
+Every rule in the table has a run, and none of them failed. This bench runs
+in two states, so it does not show X from a reset. That is
+the job of ``make reset-x``, ``reset-x-tile`` and ``reset-x-top`` below, and
+of sign-off's runs of the bench on the netlists. None of these were run again
+for the results above.
 
 Reset from an unknown state
 ---------------------------
