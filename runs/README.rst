@@ -146,3 +146,4 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    top_backend
    tile_signoff
    top_signoff
+   timer_correlation
