@@ -204,4 +204,5 @@ clean:
 
 # Checks of the project's own, beside sign-off
 -include flow/checks.mk
+include flow/handoff.mk
 -include flow/signoff.mk

@@ -1,6 +1,6 @@
 # Sign-off checks of the project's own
 
-.PHONY: checks check-clocks flat-timing check-vt check-latency check-liberty pin-report
+.PHONY: checks check-clocks flat-timing check-vt check-latency check-liberty check-liberty-bad pin-report
 
 CHECKS_OUT ?= $(BUILD)/checks
 CONSTRAINTS ?= constraints
@@ -83,28 +83,62 @@ $(CHECKS_OUT)/latency/%.json: FORCE
 check-latency: $(LATENCY_JSON) $(PACKAGE)
 	@python3 scripts/check_latency.py $(LATENCY_JSON) --top rxeq --block $(TILE) --package $(PACKAGE) --limit $(LATENCY_LIMIT)
 
-# Tile view at each corner against the routed tile: its ports timed in the layout, then through the view
-VIEW_SS := slow
-VIEW_TT := typical
-VIEW_FF := fast
-TILE_VIEWS_DIR := build/$(TILE)$(TAPS_SUFFIX)/views
-check-liberty: override LEVEL := $(TILE)
-check-liberty: MACROS :=
-check-liberty: BLOCKS :=
+# Hand-off views of the tile, and of the block too when the checks run at the top
+VIEW_LEVELS ?= $(TILE) $(filter-out $(TILE),$(LEVEL))
+VIEW_DIR ?= $(HANDOFF_OUT)
+
+# Liberty of each level at each corner against the level as routed: its ports and clock insertion timed in the layout,
+# then through the view
+liberty_view = $(VIEW_DIR)/$(1)/$(1)_$(2).lib
+liberty_libs = $(foreach vt,LVT RVT SLVT,$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(2)_nldm_2*.lib*))) \
+  $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
+liberty_results = $(HANDOFF_SRC)/$(1)/orfs/results/asap7/$(1)/base
+liberty_layout = $(if $(BLOCKS_$(1)),\
+  CHECK_TOP=$(1) CHECK_NETLISTS="$(call liberty_results,$(1))/6_final.v $(foreach block,$(BLOCKS_$(1)),$(call liberty_results,$(block))/6_final.v)" \
+    CHECK_BLOCK_SPEF="$(foreach block,$(BLOCKS_$(1)),$(block) $(call liberty_results,$(block))/6_final.spef)",\
+  CHECK_TOP=$(1) CHECK_DEF=$(HANDOFF_SRC)/$(1)/final/$(1).def \
+    CHECK_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)") \
+  CHECK_SPEF=$(call liberty_results,$(1))/6_final.spef
+
+# One step of the check: $(1) level, $(2) corner, $(3) step, $(4) inputs. It shows the script's own lines.
+define liberty_session
+{ mkdir -p $(CHECKS_OUT)/logs; \
+  CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_STEP=$(3) CHECK_OUT=$(CHECKS_OUT) CHECK_ARC_LIMIT=$(ARC_LIMIT) \
+  CHECK_SDC=$(CONSTRAINTS)/$(1)_func.sdc $(4) \
+  $(PNR_TOOL) -no_init -threads $(THREADS) -exit scripts/check_liberty.tcl > $(CHECKS_OUT)/logs/check_liberty_$(1)_$(3)_$(2).log 2>&1; \
+  status=$$?; \
+  grep -E "^(ok |FAIL|[a-z_]+: |Error|\[ERROR)" $(CHECKS_OUT)/logs/check_liberty_$(1)_$(3)_$(2).log; \
+  test $$status -eq 0; }
+endef
+
+# Both steps at one corner, on a view that must be as new as the layout it was written from: $(1) level, $(2) corner, $(3) view
+define liberty_check
+{ test -f $(3) || { echo "FAIL  $(1)/liberty_arcs/$(2)/view  cannot read $(3) (make handoff writes it)"; false; }; } && \
+{ test ! $(3) -ot $(HANDOFF_SRC)/$(1)/final/$(1).def || { echo "FAIL  $(1)/liberty_arcs/$(2)/view  $(3) is older than the layout"; false; }; } && \
+$(call liberty_session,$(1),$(2),layout,CHECK_LIBS="$(call liberty_libs,$(1),$(2))" $(call liberty_layout,$(1))) && \
+$(call liberty_session,$(1),$(2),view,CHECK_TOP=$(1)_view CHECK_NETLISTS=$(CHECKS_OUT)/$(1)_view.v \
+  CHECK_LIBS="$(call liberty_libs,$(1),$(2)) $(3)")
+endef
+
 check-liberty:
 	@failed=0; \
-	$(foreach corner,$(CHECK_CORNERS),\
-	  $(call timing_session,scripts/check_liberty.tcl,$(corner),layout,CHECK_STEP=layout $(call def_inputs,$(corner)) \
-	    CHECK_SDC=$(CONSTRAINTS)/$(TILE)_func.sdc) && \
-	  $(call timing_session,scripts/check_liberty.tcl,$(corner),view,CHECK_STEP=view CHECK_TOP=$(TILE)_view \
-	    CHECK_NETLISTS=$(CHECKS_OUT)/$(TILE)_view.v CHECK_SDC=$(CONSTRAINTS)/$(TILE)_func.sdc \
-	    CHECK_LIBS="$(call corner_libs,$(corner)) $(TILE_VIEWS_DIR)/$(TILE)_$(VIEW_$(corner)).lib" CHECK_ARC_LIMIT=$(ARC_LIMIT)) \
-	  || failed=1;) \
+	$(foreach level,$(VIEW_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call liberty_check,$(level),$(corner),$(call liberty_view,$(level),$(corner))) || failed=1;)) \
 	exit $$failed
 
-# East and west partners in the tile's abstract
+# The same check on a copy of the tile's SS view with one setup arc moved by 25 ps, which it must fail
+LIBERTY_BAD := $(CHECKS_OUT)/liberty_bad/$(TILE)_SS.lib
+check-liberty-bad: override CHECKS_OUT := $(CHECKS_OUT)/liberty_bad
+check-liberty-bad:
+	@mkdir -p $(dir $(LIBERTY_BAD))
+	@python3 scripts/handoff_shift_arc.py $(call liberty_view,$(TILE),SS) --pin first_slot --arc setup_rising \
+	  --by 25 -o $(LIBERTY_BAD)
+	@$(call liberty_check,$(TILE),SS,$(LIBERTY_BAD))
+
+# East and west partners in the tile's abstract, and the block's pins by edge and slot when the checks run at the top
 pin-report:
-	@python3 scripts/pin_report.py $(TILE_VIEWS_DIR)/$(TILE).lef --macro $(TILE) --layer $(PAIR_LAYER)
+	@python3 scripts/pin_report.py $(VIEW_DIR)/$(TILE)/$(TILE).lef --macro $(TILE) --layer $(PAIR_LAYER)
+	$(if $(filter rxeq,$(VIEW_LEVELS)),@python3 scripts/pin_report.py $(VIEW_DIR)/rxeq/rxeq.lef --macro rxeq --sides)
 
 # Every check of the level, going on after a failure. Each item is named LEVEL/check/item, without a colon,
 # so that a miss can stand in the pending list as a row of the project's own.

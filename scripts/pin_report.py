@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""East and west pin pairs of a block"""
+"""Pin pairs of the tile and pin sides of the block"""
 
 import argparse
 import re
@@ -9,8 +9,9 @@ PARTNERS = (("east_valid", "west_valid"), ("east_data", "west_data"), ("scan_out
 
 
 def read_pins(path, macro):
-    """Return the macro's width and, for each pin, its shapes as (layer, x1, y1, x2, y2)."""
+    """Return the macro's width and height and, for each pin, its shapes as (layer, x1, y1, x2, y2)."""
     width = None
+    height = None
     pins = {}
     inside = False
     pin = None
@@ -26,6 +27,7 @@ def read_pins(path, macro):
                 continue
             elif words[0] == "SIZE":
                 width = float(words[1])
+                height = float(words[3])
             elif words[0] == "PIN":
                 pin = words[1]
                 pins[pin] = []
@@ -37,7 +39,7 @@ def read_pins(path, macro):
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 inside = False
-    return width, pins
+    return width, height, pins
 
 
 def edge_shape(shapes, x):
@@ -48,22 +50,87 @@ def edge_shape(shapes, x):
     return None
 
 
+def pin_side(shapes, width, height):
+    """The edge that a pin's first shape touches, and its offset along that edge from the west or the north."""
+    for layer, x1, y1, x2, y2 in shapes:
+        if y2 >= height - 0.0005:
+            return "north", layer, (x1 + x2) / 2
+        if y1 <= 0.0005:
+            return "south", layer, (x1 + x2) / 2
+        if x1 <= 0.0005:
+            return "west", layer, height - (y1 + y2) / 2
+        if x2 >= width - 0.0005:
+            return "east", layer, height - (y1 + y2) / 2
+    return None, None, None
+
+
+def list_sides(pins, width, height, slot_bits, macro):
+    """Print the signal pins of each edge in order, the north and south ones by slot. Return the count of failures."""
+    failures = 0
+    by_side = {}
+    for name, shapes in pins.items():
+        if name in ("VDD", "VSS"):
+            continue
+        side, layer, offset = pin_side(shapes, width, height)
+        if side is None:
+            print(f"FAIL  {macro}/pin_sides/{name}  touches no edge (limit one edge)")
+            failures += 1
+            continue
+        by_side.setdefault(side, []).append((offset, name, layer))
+    for side in ("north", "south", "west", "east"):
+        listed = sorted(by_side.get(side, []))
+        print(f"pin_sides: {side}, {len(listed)} pins" + (", from the west" if side in ("north", "south") else
+                                                          ", from the north" if listed else ""))
+        if side not in ("north", "south"):
+            for offset, name, layer in listed:
+                print(f"  {name:16} {layer} at {offset:.3f} um")
+            continue
+
+        # Group the data bits by slot, with each bus's valid bit ahead of slot 0
+        def slot_of(name):
+            match = re.fullmatch(r"\w+\[(\d+)\]", name)
+            return int(match.group(1)) // slot_bits if match else -1
+
+        slots = {}
+        for offset, name, layer in listed:
+            slots.setdefault(slot_of(name), []).append((offset, name, layer))
+        for slot in sorted(slots):
+            members = slots[slot]
+            layers = "/".join(sorted({layer for _, _, layer in members}))
+            label = "valid" if slot < 0 else f"slot {slot}"
+            count = f"{len(members)} pin{'s' if len(members) > 1 else ''}"
+            span = (f"at {members[0][0]:.3f} um, {members[0][1]}" if len(members) == 1 else
+                    f"from {members[0][0]:.3f} to {members[-1][0]:.3f} um, {members[0][1]} to {members[-1][1]}")
+            print(f"  {label:7} {count:8} on {layers} {span}")
+        order = [slot_of(name) for _, name, _ in listed]
+        if order != sorted(order):
+            print(f"FAIL  {macro}/pin_sides/{side}  slots out of order from the west (limit slot order)")
+            failures += 1
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
     parser.add_argument("--macro", required=True)
     parser.add_argument("--layer", help="layer that every pair must use")
+    parser.add_argument("--sides", action="store_true", help="list the pins by edge and slot instead of pairing them")
+    parser.add_argument("--slot-bits", type=int, default=24, help="data bits of each slot on the north and south edges")
     args = parser.parse_args()
 
-    print(f"pin_pairs: {args.macro} in {args.lef}")
+    print(f"pin_{'sides' if args.sides else 'pairs'}: {args.macro} in {args.lef}")
     try:
-        width, pins = read_pins(args.lef, args.macro)
+        width, height, pins = read_pins(args.lef, args.macro)
     except OSError as error:
         print(f"FAIL  cannot read {args.lef}: {error}")
         return 1
     if width is None or not pins:
         print(f"FAIL  no macro {args.macro} with pins in {args.lef}")
         return 1
+    if args.sides:
+        failures = list_sides(pins, width, height, args.slot_bits, args.macro)
+        print(f"pin_sides: {len(pins)} pins, {failures} failed")
+        return 1 if failures else 0
 
     # Pair each east output with the west input of the same name and bit
     failures = 0

@@ -1,0 +1,93 @@
+# Hand-off views of both levels
+
+.PHONY: handoff handoff-lef-check-bad
+
+# Final databases of each level, and where the views go. HANDOFF_SRC may name a copy of the build folder.
+HANDOFF_SRC ?= build
+HANDOFF_OUT := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_LEVELS ?= rxeq_tile rxeq
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# Layers that hold only the supply grid, given as pins in the level's abstract
+HANDOFF_SUPPLY_LAYERS_rxeq := M8 M9
+
+handoff_results = $(HANDOFF_SRC)/$(1)/orfs/results/asap7/$(1)/base
+handoff_inputs = $(HANDOFF_SRC)/$(1)/final/$(1).def $(HANDOFF_SRC)/$(1)/final/$(1).gds \
+  $(call handoff_results,$(1))/6_final.v $(call handoff_results,$(1))/6_final.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS)/$(1)_$(mode).sdc)
+
+# Libraries of one corner, macros last, and the abstracts that a level's DEF needs
+handoff_libs = $(foreach vt,$(VT_LIST),$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(2)_nldm_2*.lib*))) \
+  $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
+handoff_lefs = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef) \
+  $(foreach block,$(BLOCKS_$(1)),$(HANDOFF_OUT)/$(block)/$(block).lef)
+HANDOFF_TECH := $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+# Copy one file into the hand-off and note where it came from: $(1) source, $(2) file
+define handoff_copy
+cp $(1) $(2) && printf '%s\t%s\n' $(2) $(1) >> $(HANDOFF_WORK)/sources.tsv
+endef
+
+# Liberty of one level at one corner, in a session of its own. A level with blocks is linked flat from the netlists.
+handoff_timing_sources = $(if $(BLOCKS_$(1)),$(foreach level,$(1) $(BLOCKS_$(1)),$(call handoff_results,$(level))/6_final.v \
+  $(call handoff_results,$(level))/6_final.spef),$(HANDOFF_SRC)/$(1)/final/$(1).def $(call handoff_results,$(1))/6_final.spef)
+define handoff_timing
+DESIGN=$(1) VIEW=$(2) TECH_LEF=$(HANDOFF_TECH) VIEW_LEFS="$(call handoff_lefs,$(1))" \
+  VIEW_DEF=$(HANDOFF_SRC)/$(1)/final/$(1).def VIEW_SPEF=$(call handoff_results,$(1))/6_final.spef \
+  VIEW_SDC=$(CONSTRAINTS)/$(1)_func.sdc VIEW_SDC_COPY=$(HANDOFF_WORK)/$(1)_$(2).sdc \
+  VIEW_LIBS="$(call handoff_libs,$(1),$(2))" VIEW_CLOCKS=$(HANDOFF_WORK)/$(1)_$(2)_clocks.tsv \
+  $(if $(BLOCKS_$(1)),VIEW_NETLISTS="$(call handoff_results,$(1))/6_final.v $(foreach block,$(BLOCKS_$(1)),$(call handoff_results,$(block))/6_final.v)" \
+    VIEW_BLOCK_SPEF="$(foreach block,$(BLOCKS_$(1)),$(block) $(call handoff_results,$(block))/6_final.spef)") \
+  VIEW_OUT=$(HANDOFF_OUT)/$(1)/$(1)_$(2).lib \
+  $(call layout_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/$(1)_$(2).log) \
+  && printf '%s\t%s\n' $(HANDOFF_OUT)/$(1)/$(1)_$(2).lib "$(call handoff_timing_sources,$(1))" >> $(HANDOFF_WORK)/sources.tsv \
+  && grep -h "^handoff:" $(HANDOFF_WORK)/$(1)_$(2).log;
+endef
+
+# Every view of one level
+define handoff_level
+	@echo "handoff: $(1)"
+	@mkdir -p $(HANDOFF_OUT)/$(1)
+	@$(call handoff_copy,$(HANDOFF_SRC)/$(1)/final/$(1).gds,$(HANDOFF_OUT)/$(1)/$(1).gds)
+	@$(call handoff_copy,$(call handoff_results,$(1))/6_final.v,$(HANDOFF_OUT)/$(1)/$(1).v)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(call handoff_results,$(1))/6_final.spef,$(HANDOFF_OUT)/$(1)/$(1)_$(corner).spef);)
+	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,$(CONSTRAINTS)/$(1)_$(mode).sdc,$(HANDOFF_OUT)/$(1)/$(1)_$(mode).sdc);)
+	@DESIGN=$(1) VIEW=lef TECH_LEF=$(HANDOFF_TECH) VIEW_LEFS="$(call handoff_lefs,$(1))" VIEW_DEF=$(HANDOFF_SRC)/$(1)/final/$(1).def \
+	  VIEW_OUT=$(HANDOFF_WORK)/$(1)_abstract.lef $(call layout_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/$(1)_lef.log)
+	@$(if $(HANDOFF_SUPPLY_LAYERS_$(1)),\
+	  python3 scripts/handoff_lef.py $(HANDOFF_WORK)/$(1)_abstract.lef --def $(HANDOFF_SRC)/$(1)/final/$(1).def \
+	    --supply-layers $(HANDOFF_SUPPLY_LAYERS_$(1)) -o $(HANDOFF_OUT)/$(1)/$(1).lef,\
+	  cp $(HANDOFF_WORK)/$(1)_abstract.lef $(HANDOFF_OUT)/$(1)/$(1).lef)
+	@printf '%s\t%s\n' $(HANDOFF_OUT)/$(1)/$(1).lef $(HANDOFF_SRC)/$(1)/final/$(1).def >> $(HANDOFF_WORK)/sources.tsv
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(1),$(corner)))
+	@{ head -1 $(HANDOFF_WORK)/$(1)_SS_clocks.tsv; $(foreach corner,$(HANDOFF_CORNERS),tail -n +2 $(HANDOFF_WORK)/$(1)_$(corner)_clocks.tsv;) } \
+	  > $(HANDOFF_OUT)/$(1)/$(1)_clocks.tsv
+	@printf '%s\t%s\n' $(HANDOFF_OUT)/$(1)/$(1)_clocks.tsv "$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).lib)" >> $(HANDOFF_WORK)/sources.tsv
+
+endef
+
+# Refuse to start on a missing input, then rebuild the whole folder so that no stale view stays behind
+handoff:
+	@echo "handoff: from $(HANDOFF_SRC) into $(HANDOFF_OUT)"
+	@missing=0; \
+	for file in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))); do \
+	  test -s $$file || { echo "FAIL  handoff: missing $$file"; missing=1; }; \
+	done; \
+	exit $$missing
+	@rm -rf $(HANDOFF_OUT) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)))
+
+	@python3 scripts/handoff_lef_check.py $(HANDOFF_OUT)/rxeq/rxeq.lef --macro rxeq
+	@python3 scripts/handoff_gds_check.py $(HANDOFF_OUT)/rxeq/rxeq.gds --top rxeq \
+	  --block rxeq_tile 8 $(HANDOFF_OUT)/rxeq_tile/rxeq_tile.gds
+	@python3 scripts/handoff_manifest.py $(HANDOFF_OUT) --sources $(HANDOFF_WORK)/sources.tsv \
+	  --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) -o $(HANDOFF_OUT)/manifest.tsv
+
+# The abstract's check on a copy with a pin on the wrong edge, two slots swapped and layers missing, which it must fail
+handoff-lef-check-bad:
+	@mkdir -p $(HANDOFF_WORK)
+	@python3 scripts/handoff_break_lef.py $(HANDOFF_OUT)/rxeq/rxeq.lef -o $(HANDOFF_WORK)/rxeq_broken.lef
+	@python3 scripts/handoff_lef_check.py $(HANDOFF_WORK)/rxeq_broken.lef --macro rxeq
