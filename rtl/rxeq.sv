@@ -241,8 +241,8 @@ module rxeq #(
   );
 
   // North band transport
-  logic [1:0]          cup_row [4];
-  logic [8*WINDOW-1:0] cup_data [4];
+  logic [1:0]          cup_row;
+  logic [8*WINDOW-1:0] cup_data;
   logic [7:0]          gat_sel;
   logic [1:0]          gat_row;
   logic [8*GW-1:0]     tile_gat_data;
@@ -291,8 +291,8 @@ module rxeq #(
       .smp_data   (east_data[24*s +: 24]),
       .ref_cos    (east_cos),
       .ref_sin    (east_sin),
-      .cup_row    (cup_row[s/2]),
-      .cup_data   (cup_data[s/2]),
+      .cup_row    (cup_row),
+      .cup_data   (cup_data),
       .gat_sel    (gat_sel[s]),
       .gat_row    (gat_row),
       .gat_data   (tile_gat_data[GW*s +: GW]),

@@ -8,8 +8,8 @@ module rxeq_transport #(
   // Broadcast
   input  logic [1:0]                   bc_row,
   input  logic [8*(4*TAPS+2)-1:0]      bc_data,
-  output logic [1:0]                   cup_row [4],
-  output logic [8*(4*TAPS+2)-1:0]      cup_data [4],
+  output logic [1:0]                   cup_row,
+  output logic [8*(4*TAPS+2)-1:0]      cup_data,
 
   // Gather request
   input  logic [2:0]                   rq_slot,
@@ -38,12 +38,10 @@ module rxeq_transport #(
   // None of these registers is reset. Each takes its source's reset value one edge
   // after the source, and rq_on holds every gat_sel low while the engine is in reset.
 
-  // Broadcast middle registers, one copy for each pair of tiles
+  // Broadcast middle register
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      cup_row[p] <= bc_row;
-      cup_data[p] <= bc_data;
-    end
+    cup_row <= bc_row;
+    cup_data <= bc_data;
   end
 
   // Request middle register, slot decoded one-hot
@@ -66,7 +64,7 @@ module rxeq_transport #(
     end
   end
 
-  // Register each half over its last tile, then join them for the engine
+  // Register each half, then join them for the engine
   logic [GW-1:0] gat_west;
   logic [GW-1:0] gat_east;
 
