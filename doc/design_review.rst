@@ -202,11 +202,13 @@ Second review
 Review of the transport change
 ------------------------------
 
-The split gather, the broadcast copies and a reset register for each tile were
-reviewed against the plan and the requirements alone, before the RTL changed,
-after the top's sign-off run at commit 78d9d69. The review reported failing
-cases only. It found none in the split gather, since the OR of two half
-registers loaded at ``g + 9`` equals the OR of all eight.
+The split gather, a copy of the broadcast register for each pair of tiles and
+a reset register for each tile were reviewed against the plan and the
+requirements alone, before the RTL changed, after the top's sign-off run at
+commit 78d9d69. The review reported failing cases only. It found none in the
+split gather, since the OR of two half registers loaded at ``g + 9`` equals the
+OR of all eight. The broadcast copies were later dropped for routing, not for
+a finding.
 
 .. list-table::
    :header-rows: 1
@@ -234,9 +236,11 @@ registers loaded at ``g + 9`` equals the OR of all eight.
      - Registers with equal inputs (the broadcast copies) can be merged by
        synthesis, which would rebuild the single register and its slew misses.
      - medium
-     - Synthesis keeps equal registers (every register is kept by name).
-     - Sign-off's ``rtl`` check pairs every RTL register with one in the
-       netlist, and its ``electrical`` check covers the ``cup_data`` pins.
+     - Synthesis keeps equal registers (every register is kept by name). The
+       copies were dropped later, so the finding no longer applies.
+     - The synthesized netlist of commit 031ddbb had all four copies
+       (``cup_data[0]`` to ``cup_data[575]``). Sign-off's ``rtl`` check pairs
+       every RTL register with one in the netlist.
    * - T3
      - Shorter paths do not remove a hold miss. A register a few um from a
        tile pin, clocked up to 20 ps early, can still miss the tile's 0 ps
@@ -250,6 +254,6 @@ registers loaded at ``g + 9`` equals the OR of all eight.
      - About 600 more flops (three broadcast copies and a second gather
        register) raise the top's utilization by some 1.3 points over its 53%.
      - low
-     - Accepted within the floorplan check's two points. The outline stays
-       frozen.
+     - The copies were dropped, so only the second gather register (157 flops)
+       remains. The outline stays frozen.
      - ``make LEVEL=rxeq check-floorplan-top`` on the new placement.

@@ -279,7 +279,7 @@ after edge ``p + L``.
      - north band
      - port register
    * - p + 1
-     - north band, middle
+     - south band, under the slot's tile
      - westward transport
    * - p + 2
      - west region
@@ -359,8 +359,8 @@ The update loop, from the engine's request at edge ``g``:
    * - g + 8
      - tile's gather output register
    * - g + 9
-     - gather reduction: tiles 4 to 7 ORed into a register over tile 4, tiles 0
-       to 3 into a register over tile 0
+     - gather reduction: tiles 4 to 7 ORed into a register in the south band
+       under tiles 3 and 4, tiles 0 to 3 into a register in the west region
    * - g + 10
      - engine input register (OR of the two halves)
    * - g + 11, g + 12
@@ -368,9 +368,8 @@ The update loop, from the engine's request at edge ``g``:
    * - g + 13
      - write (reads ``ADAPT_EN``)
 
-The broadcast at edge ``b`` is registered at ``b + 1`` in one middle register
-for each pair of tiles, placed between the two, and reaches the tile's input
-register at ``b + 2`` and its coefficient copy at ``b + 3``.
+The broadcast at edge ``b`` reaches the tile's input register at ``b + 2`` and
+its coefficient copy at ``b + 3``.
 
 Resets
 ------
@@ -432,9 +431,45 @@ from the ``clk`` port to any flop, with 80 ps of skew within a tile and
 
 ``clk`` enters on the west edge and runs as a designed trunk in the north band
 to the top's registers, the SRAMs and each tile's clock pin, which is in the
-middle of the tile's north edge. The top's registers are balanced to the
-tiles' measured latency, about 245 ps from the port to each tile pin.
-``hclk`` reaches only the west region.
+middle of the tile's north edge. The trunk runs to the middle of the tile row
+and splits in halves down to the tile pins, so that each pin sits behind the
+same cells and the same wire. Every register group of the top (the west region
+and the band over each tile) hangs behind a chain of delay cells that brings it
+to the tiles' own insertion after their pins. ``hclk`` reaches only the west
+region.
+
+The trunk is repeated so that its wire stays a small part of each stage, and
+the repeaters are the same cell as the groups' delay cells, so that every
+branch scales alike between corners. The figures below are the platform's
+layer values and the slow-corner Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Layer
+     - M6, the horizontal layer over the tiles
+   * - M6 wire
+     - 11.9 ohm/um, 0.176 fF/um
+   * - Repeater
+     - BUFx12f, 2.26 fF input, about 0.5 kOhm output, 19.7 ps into 11.5 fF
+   * - Pitch
+     - at most 80 um, so up to 0.95 kOhm and 14 fF of wire a stage (65 um
+       legs to the middle, then 60, 60 and 30 um)
+   * - Stage
+     - about 28 ps at SS, of which the wire's own RC is about 6 ps
+   * - Stages
+     - 10 from the port to each tile pin (root, five to the middle, then two,
+       one and one)
+
+A trunk with a buffer every 170 um had legs of 2.2 kOhm, three to four times
+its driver, and the layout's extraction and sign-off's disagreed by up to
+38 ps on it (``runs/timer_correlation.rst``). At most 60 um put 13 stages on
+each path, and the top's registers came to 622 ps after global route, over
+the 595 ps limit (``runs/closure.rst``). The repairs on the routed layout and
+its final timing read OpenROAD's extraction, the one that sign-off reads, so
+that what is left of the gap is seen and repaired.
 
 Crossings between ``clk`` and ``hclk`` go through ``rxeq_sync`` and a
 four-phase handshake whose data is held while it is in flight. Their timing is
@@ -463,8 +498,7 @@ register groups (the block's 100 ps less the tile's 80 ps).
      - Budget, min and max (ps)
    * - ``smp_*``, ``ref_*``, ``cup_*``, ``gat_sel``, ``gat_row``,
        ``first_slot``
-     - middle register of the north band, up to 240 um away (the broadcast
-       copy of its pair of tiles, about 30 um)
+     - middle register of the north band, up to 240 um away
      - 65 + 144 + 15 + 20 = 244
      - input 0, 250
    * - ``rst_n``, ``scan_en``
@@ -472,8 +506,8 @@ register groups (the block's 100 ps less the tile's 80 ps).
      - 65 + 282 + 15 + 20 = 382
      - input 0, 390
    * - ``gat_data``
-     - up to 180 um along the OR chain of its half to the half's register
-       over tile 0 or tile 4
+     - up to 180 um along the OR chain of its half, then to the half's
+       register in the west region or across tile 4 to the south band
      - 144 + 60 + 20 + 15 + 20 = 259
      - output 0, 260
    * - ``west_*``, ``scan_in``; ``east_*``, ``scan_out``
@@ -496,9 +530,11 @@ narrow strip east of tile 7 where the wrap lanes turn up to M6. The west
 region holds the AHB slave with the clock and reset entry on the west edge,
 the two capture SRAMs stacked north to south beside it, the update engine, the
 tone path and the three delay SRAMs. A north band of a few rows runs the full
-length above the tiles with the sample port registers, the transport registers
-and the repeaters of the east-west buses. A south band of a few rows under the
-tiles holds the soft-value port buffers. The channels between tiles are about
+length above the tiles with the sample port registers, the eastward and
+broadcast transport registers and the repeaters of those buses. A south band of
+a few rows under the tiles holds the soft-value port buffers, the westward
+middle registers of the samples and the east half's gather register, so that
+the two westward buses run under the tiles. The channels between tiles are about
 1 to 2 um wide and hold no cells.
 
 The tile routes M1 to M5 and has its power pins on M5. The top routes M1 to M7
@@ -532,15 +568,16 @@ an aspect of 1.75 gives a core of 56.376 x 98.820 um (rounded to four sites and
 two rows), and with a margin of 1.08 um on each side a die of
 58.536 x 100.980 um. The tile placed at 57.7% on it.
 
-After freeze the top's transport changed twice, on the top's sign-off run at
-commit 78d9d69 (``runs/top_signoff.rst``). The gather path from tile 7 to a
-single register in the west region missed setup by 41.8 ps at SS, so the OR of
-the tiles' answers is split into two halves, each a chain of two-input gates
-ending in a register over its last tile, and the engine ORs the two registers.
-The broadcast register drove 81 tile pins past the 320 ps slew limit, so it is
-copied once for each pair of tiles. Neither change moves an edge of the
-specification, and the tile is unchanged. A copy of the reset register for each
-tile was considered and dropped (review finding T1 in :doc:`design_review`).
+After freeze the gather changed, on the top's sign-off run at commit 78d9d69
+(``runs/top_signoff.rst``). The path from tile 7 to a single register in the
+west region missed setup by 41.8 ps at SS, so the OR of the tiles' answers is
+split into two halves, each a chain of two-input gates written in the RTL and
+ending in a register, and the engine ORs the two registers. No edge of the
+specification moves, and the tile is unchanged. A copy of the broadcast
+register for each pair of tiles was tried as well and dropped, since it added
+3,300 tracks of global-route overflow in the band over tiles 1 and 2
+(``runs/closure.rst``). A copy of the reset register for each tile was
+considered and dropped (review finding T1 in :doc:`design_review`).
 
 The top's own 32,872 cells cover 4,402 um2 without the SRAMs. The outline
 allows 15% for scan flops, taps, port buffers and repair, and the five SRAMs
@@ -554,6 +591,401 @@ which gives a die of 564.4 x 110.4 um (about 5.1:1), with a west region about
 mostly repeaters on the east-west buses, so the top placed at 54.9% on it. The
 outline is kept, since the repeaters belong to the routing that is still being
 closed.
+
+Power grid
+----------
+
+The top's grid carries 233 mA on each rail at the power corner (TT, 163.3 mW,
+the top's sign-off run at commit 78d9d69) from the block's supply pins, the
+M9 straps, down to the rails of the top's rows, the M4 supply pins of the
+SRAMs and the M5 power pins of the tiles. Sign-off feeds each net over its M9
+straps along their whole length, so the drop is taken from M9 down. Of the
+2% allowed on each rail over both levels, the tile keeps 0.6% for itself and
+the top has 1.4%, which is 9.8 mV of the 0.7 V supply.
+
+Currents
+~~~~~~~~
+
+The currents below are the sign-off run's instance powers at 0.7 V: the
+top's cells and SRAMs from its power check, each SRAM with its 2.0 or 2.5 mW
+of macro power added, and each tile at the 11.46 mW of the tile's own
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Power (mW)
+     - Current (mA)
+     - Where it is drawn
+   * - West region cells
+     - 20.5
+     - 29.3
+     - about 6,800 um2 of rows between the SRAMs
+   * - Delay SRAMs, each of three
+     - 8.2 to 8.3
+     - 11.8
+     - 18 VDD and 19 VSS pins on M4, 8.2 um long
+   * - Capture SRAMs, each of two
+     - 5.7
+     - 8.1
+     - 55 pins of each net on M4, 16.6 um long
+   * - North band
+     - 12.4
+     - 17.8
+     - 37 uA for each um of band
+   * - South band
+     - 2.6
+     - 3.7
+     - the soft-value buffers, and the wrap-lane buffers at the east end
+   * - Each tile
+     - 11.46
+     - 16.4
+     - 110 feed points of each net, 0.15 mA each on average
+   * - Block
+     - 163.3
+     - 233.3
+     -
+
+A tile draws its current through the crossings of the top's M6 straps with its
+eleven M5 pins of each net. These crossings are the tile's feed points, and
+the tile is signed off with its sources there, so the M6 straps over the
+tiles (0.288 um every 10.8 um, offset 2.7 um) are fixed. The analysis places a
+tile's whole current at the middle of its M5 pins, halfway up the tile, and
+so counts a further 15.4 mV along the pins from the nearest two crossings to
+that point. That part lies inside the tile, in its own 0.6%, and is listed
+apart below.
+
+Drop budget
+~~~~~~~~~~~
+
+The budget follows one path from an M9 strap to a cell, a pin or a feed
+point, and adds up to 9.6 mV (1.37%) at the power corner. The achieved
+figures are the worst VDD drop that each layer takes in each region, found
+by making the layers ideal one at a time from M9 down and taking the
+difference (the grid study below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Budget (mV)
+     - West region
+     - Delay SRAMs
+     - North band
+     - South band
+     - Tiles
+   * - V8
+     - 0.2
+     - 0.05
+     - 0.20
+     - 0.13
+     - 0.06
+     - 0.12
+   * - M8
+     - 1.7
+     - 0.31
+     - 1.66
+     - 0.79
+     - 0.34
+     - 0.39
+   * - V7
+     - 0.4
+     - 0.11
+     - 0.34
+     - 0.26
+     - 0.10
+     - 0.36
+   * - M7
+     - 1.1
+     - 0.33
+     - 0.62
+     - 1.10
+     - 0.33
+     - 0.60
+   * - V6
+     - 0.6
+     - 0.22
+     - 0.27
+     - 0.42
+     - 0.16
+     - 0.63
+   * - M6
+     - 2.0
+     - 0.63
+     - 0.44
+     - 1.92
+     - 3.68
+     - 7.06
+   * - V5
+     - 0.3
+     - 0.16
+     - 0.14
+     - 0.30
+     - 0.10
+     - 0.54
+   * - M5
+     - 1.5
+     - 2.56
+     - 0.16
+     - 2.13
+     - 0.07
+     - (15.41 inside the tile)
+   * - V4 to V2
+     - 1.0
+     - 0.89
+     - 2.00
+     - 1.73
+     - 1.05
+     -
+   * - M2, M1 and V1
+     - 0.8
+     - 1.64
+     - 
+     - 1.73
+     - 1.72
+     -
+   * - Total
+     - 9.6
+     - 6.90
+     - 5.82
+     - 10.50
+     - 7.60
+     - 9.7 (25.13 at the middle)
+
+The tiles' column leaves out the drop along their own pins. Taken pin by pin
+from the solver's currents instead, the worst feed point (tile 7) reads
+14.84 mV, since the two ways of splitting a drop between layers do not agree
+exactly.
+
+The west region and the south band meet the total but not every layer. The
+west region's worst cell stands in its north-east corner, where the band's
+M6 strap does not reach, and the south band's worst are the wrap-lane buffers
+east of the last M7 strap. The north band misses by 0.7 mV on VDD and 3.0 mV
+on VSS, and the tiles by 7 mV of M6 between their feed points and the M7
+straps. Both are taken up under Open items.
+
+Straps and vias
+~~~~~~~~~~~~~~~
+
+The straps of the earlier grid (one set every 21.6 um on M7 to M9) all stay
+where they were, and the straps below are added to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width, spacing (um)
+     - Pitch of each net (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails of every row
+   * - M5
+     - 0.12, 0.072
+     - 5.4
+     - west region and bands, with one more pair at each end of the rows
+       beside the SRAMs
+   * - M5 over the SRAMs
+     - 0.12, 0.072
+     - 1.08
+     - across every M4 supply pin, 0.2 um clear of the signal pin edge
+   * - M6
+     - 0.288, 0.096
+     - 10.8
+     - whole core, cut around the SRAMs
+   * - M6 over the SRAMs
+     - 0.288, 0.096
+     - 2.16
+     - the SRAMs' whole height
+   * - M7
+     - 0.544, 0.128
+     - 21.6 (5.4 over the west region)
+     - whole core height
+   * - M8
+     - 1.6, 1.0
+     - 21.6, and a pair beside every M6 pair
+     - whole core width, so that no M6 strap is more than 2.7 um (centre
+       to centre) from an M8 strap of its net
+   * - M8 in the bands
+     - 0.48
+     - one pair in each band
+     - below the ends of the M7 straps, which keep their length
+   * - M9
+     - 1.6, 1.0
+     - 10.8
+     - whole core height; these are the block's supply pins
+
+Each crossing of two straps of a net gets one via array:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Via
+     - Array
+     - Cut pitch (um)
+   * - V8, on a 1.6 um or 0.48 um M8 strap
+     - 14 x 14 or 4 x 14
+     - 0.114
+   * - V7, on a 1.6 um or 0.48 um M8 strap
+     - 21 x 7 or 6 x 7
+     - 0.078
+   * - V6
+     - 4 x 7
+     - 0.078
+   * - V5
+     - 1 x 2 wide cuts
+     - kit's power via rule
+   * - V4 to V2, rail to M5
+     - 1 x 2, 1 x 2, 1 x 3
+     - kit's fixed vias
+
+The M6-M7 and M8-M9 cut pitches must be given to pdngen in every grid,
+including the SRAMs' own. Its default arrays break the V6 spacing rule and the
+GDS.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+The grid's share of each layer's tracks, counting each strap with the
+spacing that a minimum-width wire needs beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - West region
+     - Over the tiles
+     - North band
+     - South band
+   * - M5
+     - 15.0% (7.5%)
+     - 0.2% (0.2%)
+     - 6.6% (6.6%)
+     - 4.9% (4.9%)
+   * - M6
+     - 15.7% (8.5%)
+     - 9.1% (9.1%)
+     - 13.7% (13.7%)
+     - 57.1% (57.1%)
+   * - M7
+     - 23.5% (6.3%)
+     - 6.6% (6.6%)
+     - 3.5% (3.5%)
+     - 4.1% (4.1%)
+   * - M8
+     - 37.4% (14.7%)
+     - 41.2% (16.5%)
+     - 17.6% (0%)
+     - 31.9% (0%)
+   * - M9
+     - 31.4% (16.8%)
+     - 31.9% (15.8%)
+     - 31.8% (15.7%)
+     - 31.8% (15.7%)
+
+The earlier grid's share is given in parentheses. The signal layers M5 to M7
+lose no track over the tiles or the bands, and every M5, M6 and M7 strap
+there is the same shape as before. M8 and M9 carry no signals. The west
+region gives up M5 and M6 over the SRAMs and a sixth of its M7.
+
+Results
+~~~~~~~
+
+The grid study is not part of the build. The drop was found with OpenROAD's own solver (``analyze_power_grid``,
+OpenROAD 26Q2) on the sign-off database of the routed top at commit 78d9d69,
+set up as sign-off sets it up: the same instance powers, the kit's
+resistances per square and per cut, and each net fed over its M9 straps.
+For the new grid the earlier grid was removed from a copy of that database
+and the new one built on it with pdngen. Rebuilding the earlier grid the
+same way gave the sign-off run's own 8.01% and 7.73%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - VDD worst / median, before (mV)
+     - VDD worst / median, after (mV)
+     - VSS worst / median, before (mV)
+     - VSS worst / median, after (mV)
+   * - West region cells
+     - 30.76 / 11.48
+     - 6.90 / 1.70
+     - 30.31 / 9.15
+     - 7.75 / 1.72
+   * - Delay SRAMs
+     - 56.05 / 50.14
+     - 5.82 / 5.44
+     - 54.09 / 48.36
+     - 7.83 / 7.15
+   * - Capture SRAMs
+     - 14.32 / 13.54
+     - 1.21 / 1.20
+     - 14.03 / 12.95
+     - 1.33 / 1.33
+   * - North band
+     - 18.97 / 11.35
+     - 10.50 / 4.69
+     - 22.29 / 12.70
+     - 12.81 / 5.26
+   * - South band
+     - 14.07 / 3.90
+     - 7.60 / 2.53
+     - 10.77 / 3.23
+     - 7.71 / 2.30
+   * - Tile feed points next to the middle, worst and median tile
+     - 26.08 / 16.26
+     - 14.84 / 10.67
+     - 23.79 / 15.85
+     - 15.94 / 11.31
+   * - Tile middle, as the solver counts it
+     - 31.83 / 29.19
+     - 25.13 / 23.74
+     - 29.62 / 27.48
+     - 25.54 / 23.82
+   * - Block
+     - 56.05 (8.01%)
+     - 25.13 (3.59%)
+     - 54.09 (7.73%)
+     - 25.54 (3.65%)
+
+The "before" figures are the sign-off run's (commit 78d9d69, its ``ir``
+files). The "after" figures are the grid study's. The tiles'
+feed-point figures add the drop along each M5 pin segment, from the solver's
+currents, to the voltage at the tile's middle. Tile 7 is the worst of the
+eight, since its east part lies 13 um beyond the last M7 strap. Tiles 0 to 6
+read 10.2 to 10.9 mV on VDD and 10.8 to 11.5 mV on VSS.
+
+You can check the grid itself with pdngen and OpenROAD: pdngen builds it
+without a warning, ``check_power_grid`` finds every shape of both nets
+connected, and the router's rule check (``drt::check_drc``) on the grid and
+the placed cells, with the signal wires taken off, reports no marker, as it
+does for the earlier grid.
+
+Open items
+~~~~~~~~~~
+
+* The block's worst drop is still the tiles', 3.6% on both nets, because the
+  analysis puts each tile's current at the middle of its pins. An M6 pair at
+  the tiles' mid-height (VDD at y = 52.65 um) brings it to 11.0 mV on VDD and
+  13.7 mV on VSS (grid study), but it adds feed points to every
+  tile, so the tile must be signed off again, and it takes an M6 pair over
+  every tile.
+* Between the feed points and the M7 straps the tiles lose 7 mV of M6, which
+  more M7 or wider M6 over the tiles would cut. Both take tracks from the band
+  over tiles 0 and 1.
+* The north band's worst cells are the bottom rows over tile 1, 2.5 um below
+  the band's M6 strap (10.50 mV on VDD, 12.81 on VSS). Extending the band's
+  VSS M7 straps by 2 um to a 1.6 um M8 strap above the band's M6 gives 10.74
+  mV on VSS (grid study). That keeps the tracks but lengthens the
+  straps in the band, and needs a routing trial.
+* The spacing and via rules of the GDS deck were not run. The new straps
+  keep to the widths and cut pitches that passed sign-off's DRC on the
+  earlier grid, but the 0.48 um M8 straps and the SRAMs' M5 and M6 straps are
+  new shapes for the deck.
+* The block's supply pins are now 52 M9 straps of each net at 10.8 um.
+  :doc:`integration` must tell the chip's top-level owner to feed every one.
 
 Scan and test
 -------------

@@ -111,7 +111,7 @@ namespace eval clock_balance {
         set settled 0
         set root [dict get $clock_balance::roots $group]
         if {$gap < 0} {
-          for {set cell 0} {$cell < max(1, int(-$gap / 30))} {incr cell} {
+          for {set cell 0} {$cell < max(1, int(-$gap / 20))} {incr cell} {
             delay_before clock_delay_${stage}_${step}_${cell}_[incr added] $root
           }
         } elseif {![remove_before $root]} {

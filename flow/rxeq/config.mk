@@ -62,16 +62,17 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../common/report_place.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree: the tree builder for the registers, a trunk of its own to the tile pins, balanced to the
-# tiles' insertion of 164 ps at SS, as their routed views give it
+# Clock tree: the tree builder for the registers, a repeated trunk of its own to the tile pins, balanced to
+# the tiles' insertion of 164 ps at SS, as their routed views give it. The trunk's repeaters and the delay
+# cells that balance the groups are one cell, so that every branch scales alike between corners.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
-export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export TRUNK_DELAY = BUFx4_ASAP7_75t_L
-export TRUNK_SPACING = 170
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TRUNK_DELAY = BUFx12f_ASAP7_75t_L
+export TRUNK_PITCH = 80
 export TILE_INSERTION = 164
-export TRUNK_TOLERANCE = 15
+export TRUNK_TOLERANCE = 12
 
 # Repair once the tree is built, against budgets from its mean arrival
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -94,6 +95,9 @@ export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/post_drt.tcl
 
 # Fill every row with plain fillers. Decap cells placed after routing can break spacing to the wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# Extract the routed layout with OpenROAD, as sign-off does, for the repairs on it and the final timing
+export EXTRACT_SCRIPT = $(DESIGN_DIR)/../../scripts/extract_like_signoff.tcl
 
 # Final timing on the extracted parasitics, and the tile's layout merged into the GDS
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/pre_final.tcl

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] report_stage.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 source $::env(PRE_FINAL_REPORT_TCL)
 
 namespace eval eco {
@@ -67,15 +68,6 @@ namespace eval eco {
     return $nets
   }
 
-  # Read the extracted parasitics into both corners
-  proc extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-    }
-  }
-
   # Clock buffers whose register clock pins see an edge slower than the aim at SS
   proc slow_leaves {aim} {
     set leaves {}
@@ -93,7 +85,7 @@ namespace eval eco {
 }
 
 # Time the routed layout on its extracted wires
-eco::extract 5_4_eco_routed
+extract_routed 5_4_eco_routed
 stage::report routed
 set before [eco::snapshot]
 global_route -start_incremental
@@ -116,12 +108,6 @@ puts "eco: [llength $leaves] clock buffers over $clock_slew ps at SS"
 # nets back to the router, which left over 1,000 violations in the band over tiles 0 and 1.
 set steady {-skip_cell_moves -skip_placing_again}
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp {*}$steady
-# Repair hold on the compute inputs against data 30 ps early. Sign-off's timer clocks the port registers
-# and the tile pins behind the trunk up to 38 ps later than this one, and found them 22 ps short at FF.
-source /opt/signoff/sdc.tcl
-set compute [at_mean_arrival clk]
-set inputs [get_ports {smp_valid smp_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$compute -min -30 $inputs
 repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent 2 {*}$steady
 
 # Legalize only the new and changed cells, with every other cell locked where it stands
@@ -155,6 +141,6 @@ source [file join [file dirname [info script]] post_drt.tcl]
 # Time the result on its extracted wires, under the constraints as sign-off reads them
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-eco::extract 5_4_eco
+extract_routed 5_4_eco
 stage::report eco
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

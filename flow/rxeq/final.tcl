@@ -1,10 +1,9 @@
 # Timing of the routed top
 
 source [file join [file dirname [info script]] report_stage.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
-# Read the extracted parasitics into each corner. One read for all corners leaves hold at FF a few ps off.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
+# Time the final layout on the extraction that sign-off reads, which replaces the router's own for the
+# project's checks and the hand-off views
+extract_routed 6_final
 stage::report final

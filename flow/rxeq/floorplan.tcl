@@ -82,22 +82,47 @@ namespace eval floorplan {
   }
   keep_out $east_x0 $tile_y $core_x1 $tile_top
 
+  # Find the gather chain's gates by the kept links they drive, each beside its own tile
+  set chain_slot [dict create]
+  foreach net [$block getNets] {
+    if {![regexp {^u_transport/chain\[(\d)\]\[\d+\]$} [string map {\\ ""} [$net getName]] -> slot]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        dict set chain_slot [[$iterm getInst] getName] $slot
+      }
+    }
+  }
+
+  # Size every link to drive its tile-long hop, and keep repair off the chain. Left free, repair cut the
+  # hops with repeaters in the band over tiles 1 and 2, where the band has no tracks to spare.
+  set link_master [[ord::get_db] findMaster OR2x6_ASAP7_75t_L]
+  dict for {name slot} $chain_slot {
+    set gate [$block findInst $name]
+    $gate swapMaster $link_master
+    $gate setDoNotTouch 1
+  }
+  puts "floorplan: [dict size $chain_slot] gather links sized to OR2x6 and kept from repair"
+
   # Sort the cells: the west region's units, and in the north band the sample port and middle registers
   set west {}
   set ports {}
   set slot_middle {}
+  set south_gather {}
+  set slot_south {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [string map {\\ ""} [$inst getName]]
     if {[$master isBlock]} {
       continue
     }
-    if {[regexp {^u_(tone|update|capture|cfg|ahb|delay|reset)/} $name] || [regexp {^u_(inport/in_|transport/gat_in\[)} $name]} {
-      lappend west $inst
+    if {[dict exists $chain_slot [$inst getName]]} {
+      dict lappend slot_middle [dict get $chain_slot [$inst getName]] $inst
       continue
     }
-    if {[regexp {^u_transport/gather_chain_\d+_(\d)$} $name -> slot]} {
-      dict lappend slot_middle $slot $inst
+    if {[regexp {^u_(tone|update|capture|cfg|ahb|delay|reset)/} $name] || [regexp {^u_(inport/in_|transport/gat_west)} $name]} {
+      lappend west $inst
       continue
     }
     if {![regexp {^(DFF|SDF)} [$master getName]]} {
@@ -107,11 +132,17 @@ namespace eval floorplan {
       dict lappend ports [expr {$bit / 24}] $inst
     } elseif {[string match u_inport/port_valid* $name]} {
       dict lappend ports 0 $inst
-    } elseif {[regexp {^(u_inport/middle|u_transport/east)_data\[(\d+)\]} $name -> kind bit]} {
+    } elseif {[regexp {^u_inport/middle_data\[(\d+)\]} $name -> bit]} {
+      dict lappend slot_south [expr {$bit / 24}] $inst
+    } elseif {[regexp {^u_transport/east_data\[(\d+)\]} $name -> bit]} {
       dict lappend slot_middle [expr {$bit / 24}] $inst
     } elseif {[regexp {^u_transport/cup_data\[(\d+)\]} $name -> bit]} {
       dict lappend slot_middle [expr {1 + $bit % 3}] $inst
-    } elseif {[regexp {^u_transport/(cup|east_cos|east_sin)} $name]} {
+    } elseif {[regexp {^u_transport/cup} $name]} {
+      dict lappend slot_middle 1 $inst
+    } elseif {[string match u_transport/gat_east* $name]} {
+      lappend south_gather $inst
+    } elseif {[regexp {^u_transport/(east_cos|east_sin)} $name]} {
       dict lappend slot_middle 1 $inst
     } elseif {[string match u_inport/middle_* $name] || [string match u_transport/* $name]} {
       dict lappend slot_middle 0 $inst
@@ -127,14 +158,23 @@ namespace eval floorplan {
     hold_in port_slot$slot $instances $tile_x($slot) $port_y0 [expr {$tile_x($slot) + $tile_width}] $core_y1
   }
 
-  # Hold each slot's transport registers and gather gate over its own tile. Spread the broadcast registers
+  # Hold each slot's transport registers and gather gates over its own tile. Spread the broadcast registers
   # over tiles 1 to 3, and hold the reference over tile 1 and the other shared ones (valid, request) over
-  # tile 0. The gather register, at the end of the chain, stands in the west region beside the engine.
-  # All of them together over tiles 3 and 4 made every bus between the west region and the tiles cross
-  # tiles 0 to 3 twice, 1,400 wires in all, which the band and the M6 over the tiles could not hold.
+  # tile 0. The west half of the gather ends in its register in the west region beside the engine. All of
+  # the middle registers together over tiles 3 and 4 made every bus between the west region and the tiles
+  # cross tiles 0 to 3 twice, 1,400 wires in all, which the band and the M6 over the tiles could not hold.
   set middle_y0 [expr {$tile_top + $row}]
   dict for {slot instances} $slot_middle {
     hold_in middle_slot$slot $instances $tile_x($slot) $middle_y0 [expr {$tile_x($slot) + $tile_width}] $port_y0
   }
-}
 
+  # Hold each slot's westward middle register in the upper half of the south band under its tile, and the
+  # east half's gather register in the lower half under tiles 3 and 4, so that both buses run west under
+  # the tiles. In the north band they overflowed global routing by 2,000 to 8,000 tracks where the band
+  # meets tiles 1 and 2. Half of the south band stays free of regions for the cells that belong to none.
+  set south_y [expr {$core_y0 + 3 * $row}]
+  dict for {slot instances} $slot_south {
+    hold_in south_slot$slot $instances $tile_x($slot) $south_y [expr {$tile_x($slot) + $tile_width}] $tile_y
+  }
+  hold_in south_gather $south_gather $tile_x(3) $core_y0 [expr {$tile_x(4) + $tile_width}] $south_y
+}

@@ -31,18 +31,29 @@ namespace eval trunk {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
 
-  # Split the trunk in halves down to the tile pins, one buffer midway between the two halves at each level
-  proc branch {name input pins y} {
+  # Repeat a run along the trunk's row from x0 to x1, a buffer at most every pitch and the last one at x1
+  proc run {name input x0 x1 y} {
     variable buffer
+    set legs [expr {max(1, int(ceil(abs($x1 - $x0) / $::env(TRUNK_PITCH) - 1e-6)))}]
+    set net $input
+    for {set leg 1} {$leg <= $legs} {incr leg} {
+      set net [add $buffer ${name}_$leg [expr {$x0 + $leg * ($x1 - $x0) / $legs}] $y $net]
+    }
+    return $net
+  }
+
+  # Split the trunk in halves down to the tile pins, each half repeated from the split to the middle of its
+  # pins, so that every tile pin sits behind the same number of stages and the same length of wire
+  proc branch {name input x pins y} {
     if {[llength $pins] == 1} {
       [lindex $pins 0 1] connect $input
       return
     }
     set half [expr {[llength $pins] / 2}]
-    set x [expr {([lindex $pins $half-1 0] + [lindex $pins $half 0]) / 2}]
-    set output [add $buffer $name $x $y $input]
-    branch ${name}0 $output [lrange $pins 0 $half-1] $y
-    branch ${name}1 $output [lrange $pins $half end] $y
+    foreach side {0 1} part [list [lrange $pins 0 $half-1] [lrange $pins $half end]] {
+      set target [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2}]
+      branch ${name}$side [run ${name}$side $input $x $target $y] $target $part $y
+    }
   }
 
   # Sort the held pins into tile pins by x and SRAM pins
@@ -66,7 +77,6 @@ namespace eval trunk {
   set port_x [expr {$port_x + 2.0}]
   set band_y [expr {[[[[lindex $tiles 0 1] getInst] getBBox] yMax] / double($dbu) + 0.5}]
   set middle [expr {([lindex $tiles 3 0] + [lindex $tiles 4 0]) / 2}]
-  set legs [expr {int(ceil(($middle - $port_x) / $::env(TRUNK_SPACING)))}]
   set net [add $buffer clock_trunk_root $port_x $port_y $clock]
 
   # Feed the west group and the clock gates through a buffer of their own, so that the port drives two cells
@@ -80,11 +90,8 @@ namespace eval trunk {
     }
   }
 
-  for {set leg 1} {$leg < $legs} {incr leg} {
-    set net [add $buffer clock_trunk_$leg [expr {$port_x + $leg * ($middle - $port_x) / $legs}] $band_y $net]
-  }
-  branch clock_trunk_tile $net $tiles $band_y
-  puts "clock: trunk of [llength $made] buffers from the clk port to [llength $tiles] tile pins"
+  branch clock_trunk_tile [run clock_trunk $net $port_x $middle $band_y] $middle $tiles $band_y
+  puts "clock: trunk of [llength $made] buffers from the clk port to [llength $tiles] tile pins, one at most every $::env(TRUNK_PITCH) um"
 
   # Feed each band group from the trunk net of its tile. The west group stays on the clk port.
   foreach group $::clock_roots {

@@ -5,5 +5,4 @@ if {[info exists ::env(LAYOUT_SETTINGS_TCL)]} {
   source $::env(LAYOUT_SETTINGS_TCL)
 }
 
-source [file join [file dirname [info script]] gather_chain.tcl]
 source [file join [file dirname [info script]] outline.tcl]
