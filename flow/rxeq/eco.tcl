@@ -2,6 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
+
+# Take the constraints as sign-off reads them, with the port budgets counted from the mean clock arrival at
+# the port registers, which the stage's own copy of them does not hold
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] report_stage.tcl]
 source [file join [file dirname [info script]] extract.tcl]
@@ -102,13 +107,24 @@ foreach name $leaves {
 }
 puts "eco: [llength $leaves] clock buffers over $clock_slew ps at SS"
 
-# Repair setup by threshold voltage alone, which keeps each cell's layout and wires, and hold with every
-# other cell left where it stands. Left free, the repair moved cells along late paths, changed the clock
-# tree and padded 2,700 hold cells for 18 ends. New sizes and the slew repair's buffers sent 231 to 1,024
-# nets back to the router, which left over 1,000 violations in the band over tiles 0 and 1.
+# Repair the edges that sign-off's extraction finds over the limit. The placement's estimate put long
+# wires in the bands under it.
+repair_design -slew_margin 5
+
+# Repair setup by threshold voltage and size, with the sized cells placed again beside their old places,
+# and hold with every other cell left where it stands. Left free, the repair moved cells along late paths
+# and changed the clock tree. With the bands' buses split between the north and the south band, the
+# router takes the changed cells' nets back in a few minutes.
 set steady {-skip_cell_moves -skip_placing_again}
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp {*}$steady
-repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent 2 {*}$steady
+
+# Hold the crossings to mode shift's 300 ps of setup uncertainty, under which their one-period bound is
+# tighter than in mode func
+set_clock_uncertainty -setup 300 -from [get_clocks clk] -to [get_clocks hclk]
+set_clock_uncertainty -setup 300 -from [get_clocks hclk] -to [get_clocks clk]
+repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -skip_cell_moves
+
+# Repair hold 5 ps past the edge, which covers what is left between this timer and sign-off's on the inputs
+repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 2 {*}$steady
 
 # Legalize only the new and changed cells, with every other cell locked where it stands
 set locked {}
@@ -138,9 +154,7 @@ set all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*
 detailed_route {*}$all_args
 source [file join [file dirname [info script]] post_drt.tcl]
 
-# Time the result on its extracted wires, under the constraints as sign-off reads them
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+# Time the result on its extracted wires
 extract_routed 5_4_eco
 stage::report eco
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

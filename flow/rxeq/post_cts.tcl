@@ -93,7 +93,7 @@ namespace eval trunk {
   branch clock_trunk_tile [run clock_trunk $net $port_x $middle $band_y] $middle $tiles $band_y
   puts "clock: trunk of [llength $made] buffers from the clk port to [llength $tiles] tile pins, one at most every $::env(TRUNK_PITCH) um"
 
-  # Feed each band group from the trunk net of its tile. The west group stays on the clk port.
+  # Feed each band group from the trunk net of its tile. The west groups stay on the clk port.
   foreach group $::clock_roots {
     if {[regexp {^band(\d)$} $group -> slot]} {
       set input [[$block findInst clock_root_$group] findITerm A]
@@ -102,7 +102,7 @@ namespace eval trunk {
     }
   }
 
-  # Hang each SRAM on the leaf of the west tree nearest to its clock pin
+  # Hang each SRAM on the nearest leaf of the west trees
   proc drives_registers {net} {
     foreach iterm [$net getITerms] {
       if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
@@ -116,7 +116,7 @@ namespace eval trunk {
     set best ""
     set distance 1e9
     foreach inst [$block getInsts] {
-      if {![string match clkbuf_*clock_west [$inst getName]]} {
+      if {![string match clkbuf_*clock_west* [$inst getName]]} {
         continue
       }
       set leaf [[$inst findITerm Y] getNet]

@@ -35,9 +35,13 @@ namespace eval clock_groups {
   set tiles [lsort -integer -index 0 $tiles]
   puts "clock: [llength $::clock_held] clock pins of tiles and SRAMs held off the tree"
 
-  # Split the clk registers into the west region and the band over each tile, the channel west of a tile
-  # counting with it. The clock gates stay on the port net and are balanced one by one after the tree. One tree from the port reached the far end of the band 60 ps late at global route,
+  # Split the clk registers into the west region's quarters and the band over each tile, the channel west of
+  # a tile counting with it. The clock gates stay on the port net and are balanced one by one after the tree. One tree from the port reached the far end of the band 60 ps late at global route,
   # so each group gets a tree of its own under a root that the trunk drives.
+  # Split the west region's registers into quarters. One tree for its 2,700 registers spread them over
+  # 86 ps at SS, which cost setup between the settings and the tone path.
+  set west_middle_x [expr {[lindex $tiles 0 0] / 2}]
+  set west_middle_y [expr {[[$block getDieArea] yMax] / 2}]
   set clock [$block findNet clk]
   set groups [dict create]
   foreach iterm [$clock getITerms] {
@@ -46,7 +50,8 @@ namespace eval clock_groups {
     }
     set box [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set group west
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set group west[expr {$x > $west_middle_x}][expr {$y > $west_middle_y}]
     foreach span $tiles slot {0 1 2 3 4 5 6 7} {
       if {$x >= [lindex $span 0] - 2 * $dbu} {
         set group band$slot
