@@ -2,11 +2,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
-
-# Take the constraints as sign-off reads them, with the port budgets counted from the mean clock arrival at
-# the port registers, which the stage's own copy of them does not hold
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] report_stage.tcl]
 source [file join [file dirname [info script]] extract.tcl]
@@ -91,6 +86,16 @@ namespace eval eco {
 
 # Time the routed layout on its extracted wires
 extract_routed 5_4_eco_routed
+
+# Take the constraints as sign-off reads them, once the extracted wires are read, so that the port budgets
+# count from the mean clock arrival at the port registers as sign-off finds it. Read before the wires, the
+# mean came from unloaded clock nets, and the soft-value outputs read 34 ps short where sign-off found them met.
+proc signoff_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
+signoff_constraints
 stage::report routed
 set before [eco::snapshot]
 global_route -start_incremental
@@ -156,5 +161,6 @@ source [file join [file dirname [info script]] post_drt.tcl]
 
 # Time the result on its extracted wires
 extract_routed 5_4_eco
+signoff_constraints
 stage::report eco
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
