@@ -3,6 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# Bar the cells that synthesis barred, since this stage's own script sets no list. Without it the repairs
+# here took 38 of the platform's xp and x1p cells, and one INVxp67 drove its wire with 365 ps edges.
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] report_stage.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source $::env(PRE_FINAL_REPORT_TCL)
