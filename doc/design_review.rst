@@ -132,7 +132,9 @@ First review
        the usable tracks at TAPS 4, 64% in global routing), and the top's
        routing at commit 78d9d69 (``runs/top_signoff.rst``: 111 tracks of
        overflow at global route, no violations after detailed routing, and
-       sign-off's routing check passes).
+       sign-off's routing check passes). At commit 008b220, with the westward
+       buses in the south band, 17 tracks of overflow and no violations
+       (``runs/closure.rst``).
    * - R13
      - The tile's IR run fed its M5 straps along their whole length while the
        top fed the tile at the same pins, so the drop along M5 was counted
@@ -143,7 +145,8 @@ First review
      - Tile sign-off fed at the top's strap crossings
        (``runs/tile_signoff.rst``: 0.41%), and the top's sign-off run at
        commit 78d9d69 (``runs/top_signoff.rst``: 8.01%, against its share of
-       1.4%, an open item).
+       1.4%). At commit 008b220, with the grid designed from the currents,
+       3.59%, still open (``runs/closure.rst``).
 
 Second review
 -------------
@@ -229,9 +232,10 @@ a finding.
      - Dropped. One register samples the fall and drives every tile, as
        before. Its hold into the tiles is closed by the clock distribution and
        the hold repair instead.
-     - ``+test=resets`` (``rst_n`` asserted in mid-traffic), ``make
-       reset-x-top`` on the routed top, and sign-off hold at SS and FF in
-       both modes on ``rstn_tile``.
+     - ``+test=resets`` (``rst_n`` asserted in mid-traffic) passes at
+       ``TAPS`` 2 to 4, ``make reset-x-top`` passes on the routed top, and
+       sign-off's hold at SS and FF passes in both modes at commit 008b220
+       (+6.2 ps at FF, ``runs/closure.rst``).
    * - T2
      - Registers with equal inputs (the broadcast copies) can be merged by
        synthesis, which would rebuild the single register and its slew misses.
@@ -248,12 +252,14 @@ a finding.
      - medium
      - Hold is closed at its cause, the clock distribution, and by the layout's
        hold repair on a timer that agrees with sign-off.
-     - Sign-off hold at SS and FF in ``func`` and ``shift``, and ``make
-       flat-timing`` at the top.
+     - Sign-off's hold passes at SS and FF in ``func`` and ``shift`` at
+       commit 008b220 (+6.2 ps at FF), and so does ``make flat-timing`` at
+       the top (+6.3 ps at FF, ``runs/closure.rst``).
    * - T4
      - About 600 more flops (three broadcast copies and a second gather
        register) raise the top's utilization by some 1.3 points over its 53%.
      - low
      - The copies were dropped, so only the second gather register (157 flops)
        remains. The outline stays frozen.
-     - ``make LEVEL=rxeq check-floorplan-top`` on the new placement.
+     - ``make LEVEL=rxeq check-floorplan-top`` passes on the placement of
+       commit 008b220 (54.30%).

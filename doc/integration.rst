@@ -9,12 +9,24 @@ registers are in :doc:`interface`.
 Views
 -----
 
-The block is handed over as GDS, LEF, Liberty at SS, TT and FF, the routed
-netlist, SPEF and the SDC of each mode (``func`` and ``shift``). The tile's
-views are built the same way and are only needed to read the block's own
-timing. Each Liberty view is written in a session with one corner loaded, from
-an SDC without a driving cell on the clock, so that its arcs agree with
-extracted timing. ``make views`` builds them from a clean checkout.
+The block is handed over as GDS (the tile merged), LEF, Liberty at SS, TT and
+FF, the routed netlist, SPEF at each corner and the SDC of each mode (``func``
+and ``shift``). ``make handoff`` builds all of them for the block and the tile
+from the final layouts of one checkout into ``build/handoff/``, with a manifest
+that gives each file's level, corner or mode, checksum and commit. Each Liberty
+view is written in a session with one corner loaded, from an SDC without a
+driving cell on the clock, and carries the clock pin's earliest and latest
+insertion (``min_clock_tree_path`` and ``max_clock_tree_path``). The SPEF of
+every corner is the same file, since ASAP7 gives one set of extraction rules.
+
+The block's LEF has its pins on the sides below, its supply pins on M8 and M9,
+and obstructions over its whole outline on M1 to M7. The project's Liberty
+check compares each view's boundary arcs with the routed layout at SS, TT and
+FF. At commit 008b220 the tile's views agree within 0.5 ps, but the block's
+inputs ``smp_data`` miss the 10 ps limit on 30 arcs at SS and TT, by up to
+17.0 ps, and ``ahb_size[1]`` on one (``runs/handoff.rst``). The view likely
+lumps the wire to such an input's first cell as a pin capacitance, so treat
+the block's input arcs at SS and TT as good to about 20 ps.
 
 Clock reference
 ---------------
@@ -22,12 +34,35 @@ Clock reference
 The block's port budgets count from the mean arrival of ``clk`` at its port
 registers, at each corner. The sample input budget (360 ps) and the soft-value
 output budget (400 ps) hold only if the front end's launching clock and the
-decoder's capturing clock are balanced to the block's insertion, corner by
-corner. Balance them to the insertion given in the block's Liberty view of each
-corner (the clock latency of the ``clk`` pin) and treat that figure as a
-binding target for the neighbours' trees. Without that balance the output path
-alone needs the whole insertion (up to 595 ps) inside the 462 ps that the
-budget leaves, and fails.
+decoder's capturing clock are balanced to that arrival, corner by corner. Treat
+the figures below as binding targets for the neighbours' trees. Without that
+balance the output path alone needs the whole insertion inside the 462 ps that
+the budget leaves, and fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the port registers (ps)
+     - Insertion, earliest to latest flop (ps)
+     - Skew across the block (ps)
+   * - SS
+     - 522.4
+     - 511.6 to 595.0
+     - 83.3
+   * - TT
+     - 399.9
+     - 393.3 to 455.8
+     - 62.5
+   * - FF
+     - 332.1
+     - 326.1 to 382.1
+     - 56.0
+
+The insertion and skew are the project's clock check on the routed block at
+commit 008b220 (``make LEVEL=rxeq checks``), the mean arrivals sign-off's clock
+check on the same layout (``runs/closure.rst``). The latest flop at SS sits
+exactly on the 595 ps limit.
 
 ``hclk`` is only used in the west region. The AHB-Lite ports are timed at half
 of the fabric period from ``hclk`` at the block's pin.
@@ -55,12 +90,30 @@ the NCO phase that the carrier advances between the end of one of this block's
 frames and the start of its next, while the other seven blocks receive theirs.
 Both must be written before the first frame.
 
+Scan
+----
+
+Each block has eight scan chains. Chains 0 to 3 run through the eight tiles in
+slot order, from ``scan_in[3:0]`` to ``scan_out[3:0]``, and chains 4 to 6 hold
+the top's ``clk`` flops and chain 7 its ``hclk`` flops. Hold ``scan_en`` high
+for shifting, with both clocks at 10 ns or slower. The top's chains are
+6,576, 6,576, 6,568 and 6,576 (chains 0 to 3), 1,671 (chains 4 to 6) and 67
+(chain 7) flops long at commit 008b220, and the project's scan shift passes
+through all eight on the routed block. Chains 4 to 7 arrive inverted.
+
 Floorplan and power
 -------------------
 
 Samples enter on the north edge and soft values leave on the south edge, each
 slot above and below its own tile in slot order, west to east. The AHB-Lite
 ports, the clocks, the resets and the scan ports are on the west edge. The
-block's supply pins are on M9. The chip grid above M9 is the integrator's
-budget: the block's static IR drop limit of 2% per rail is counted from its own
-M9 pins.
+block's supply pins are 52 M9 straps of each net, 1.6 um wide at 10.8 um, over
+its whole height, and every one must be fed. The chip grid above M9 is the
+integrator's budget: the block's static IR drop limit of 2% per rail is counted
+from its own M9 pins, 0.6% for the tile and 1.4% for the top. Sign-off reads
+3.59% on VDD and 3.65% on VSS at commit 008b220, over the block's share, at the
+middle of a tile (``runs/closure.rst``).
+
+The block draws 168.3 mW on the workload at TT (sign-off's power check at
+commit 008b220, with each tile at the 11.46 mW of its own run and the SRAMs at
+their stated power).

@@ -299,7 +299,12 @@ Results
 
 Every run passed at every tap count with
 ``make bench-taps BENCH_DIR=build/verif/bench_taps BENCH_THREADS=4`` on the RTL
-of commit 031ddbb, with this testbench and run list.
+of commit 031ddbb, with this testbench and run list. The figures below are from
+that run. On commit 13cfaf3, with one broadcast register again and the
+workload's count taken only from words compared with the model, every run
+passes again at ``TAPS`` 2, 3 and 4 (``make bench-taps``), and sign-off's
+bench (16 items) and gate-level runs (24 items, from all ones and two random
+start states) pass on the routed top of commit 008b220.
 
 .. list-table::
    :header-rows: 1

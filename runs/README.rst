@@ -134,6 +134,25 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 0
      - 62,328 die
 
+   * - Top, westward bus in the south band, 64bd0c5 (:doc:`closure`)
+     - top, 4
+     - global route
+     - -99.4
+     - -3,615
+     - +1.5
+     - 8 tracks
+     -
+     -
+   * - Top sign-off, 008b220 (:doc:`closure`)
+     - top, 4
+     - GDS, SIGNOFF OPEN
+     - +5.0
+     - 0
+     - +6.2
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
+
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
 ``rxeq_route.png`` and ``rxeq_tile_route.png`` the final layouts.
@@ -147,3 +166,5 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    tile_signoff
    top_signoff
    timer_correlation
+   handoff
+   closure

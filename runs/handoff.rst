@@ -8,6 +8,21 @@ check. The block's Liberty view misses the 10 ps limit at one sample input,
 ``smp_data[32]``, at SS and TT, and the block is not ready to hand over until
 that port is mended.
 
+On the final layout
+-------------------
+
+``make handoff`` and ``make LEVEL=rxeq checks`` were run again on the final
+layouts of commit 008b220, from the build folder itself. The manifest lists 24
+files. The abstract and GDS checks pass on both levels, the tile's Liberty
+views agree within 0.5 ps at every corner, and the pin report passes. The
+block's views miss the 10 ps limit on 31 arcs: 30 of 13 sample inputs at SS
+and TT, worst ``smp_data[24]`` at 17.0 ps apart at SS, and ``ahb_size[1]`` at
+10.7 ps. On the layout of 78d9d69 the one failing input ran about 140 um to
+its first cell, a hold buffer, whose wire the view lumps as pin capacitance
+(below). The same cause is likely here, but it was not traced on this layout.
+The misses are listed in ``signoff/pending``. The rest of this record is the first run, on the layout
+of 78d9d69.
+
 Inputs and commands
 -------------------
 

@@ -118,11 +118,12 @@ ended in::
 Every other check passed, DRC and LVS among them, and ``levels`` found the
 tile's own run passing on the same GDS.
 
-The flow's timer and the sign-off's read the same parasitics on the trunk
+The flow's extraction and the sign-off's give the trunk the same totals
 (2.23 kOhm and 37.7 fF on its second leg in both) but not the same delay: the
 clock reaches tile 7's pin at 330 ps in the flow and 368 ps at sign-off. That
 38 ps is what the flow's repairs could not see on the gather chain, the port
-registers and the tile pins.
+registers and the tile pins. The two extractions spread the wire's capacitance
+differently (:doc:`timer_correlation`).
 
 Project's own checks
 --------------------

@@ -12,31 +12,35 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 ![Routed top: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
 
 **Status: not signed off.** Both levels are routed and streamed to GDS at full
-size (`TAPS` = 4). The tile is signed off (SIGNOFF PASS). The top's sign-off run
-at commit 78d9d69 ends in SIGNOFF OPEN: it fails on setup at SS (-41.8 ps on
-the gather chain), hold at FF (-4.8 ps into tile 0), port skew at FF, slew on
-the broadcast bus and static IR drop, all listed in `signoff/pending`
-(`runs/top_signoff.rst`). The RTL is frozen at commit 4715ea9; the outlines it
-gives are derived in the plan.
+size (`TAPS` = 4). The tile is signed off (SIGNOFF PASS on this checkout). The
+top's whole sign-off run at commit 008b220 ends in SIGNOFF OPEN: setup, hold,
+port skew, slew, DRC, LVS and every other check pass, and the static IR drop
+(3.59% VDD, 3.65% VSS against the top's 1.4%) stays open, listed in
+`signoff/pending` with its cause (`runs/closure.rst`). The project's own checks
+pass but the Liberty check of the block's views, which misses its 10 ps limit on
+13 sample inputs. After RTL freeze the gather was split in two halves on the
+sign-off setup report; the outlines are derived in the plan.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, commit 78d9d69 |
-| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, commit 07012bf, `runs/tile_signoff.rst` |
-| Compute clock at SS, top | 888.889 ps | WNS -41.8 ps routed (8 ends), hold -4.8 ps at FF (9 ends) | top sign-off, commit 78d9d69, `runs/top_signoff.rst` |
+| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, commit 008b220 |
+| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off on this checkout, `runs/tile_signoff.rst` |
+| Compute clock at SS, top | 888.889 ps | WNS +5.0 ps routed, hold +27.3 / +6.2 ps at SS / FF | top sign-off, commit 008b220, `runs/closure.rst` |
+| Flat timing, top | 0 ps at SS, TT, FF | setup +4.3 ps, hold +6.3 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, commit 008b220 |
 | Tile utilization | 58% | 57.70% after placement | `runs/tile_place.rst`, commit 4bf406d |
-| Top utilization | 53% | 53.25% after placement | top flow, commit 78d9d69 |
+| Top utilization | 53% | 54.30% after placement | top flow, commit 008b220 |
 | Cells, tile / block as placed | about 26,000 / 225,000 | 22,005 / 220,587 | `runs/trial_synthesis.rst`, commit 4bf406d |
-| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, top sign-off netlists |
+| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, commit 008b220 |
 | Tile clock insertion, skew | 350 ps, 80 ps | 164 ps at SS, 10 ps | tile sign-off |
-| Block insertion, skew | 595 ps, 100 ps | 569.9 ps at SS, 92.5 ps at FF | `make checks` on the top sign-off run, commit 78d9d69 |
-| Port skew, block | 44.4 ps | 51.1 ps at FF | top sign-off, commit 78d9d69 |
+| Block insertion, skew | 595 ps, 100 ps | 595.0 ps at SS, skew 83.3 / 62.5 / 56.0 ps at SS / TT / FF | `make LEVEL=rxeq checks`, commit 008b220 |
+| Port skew, block | 44.4 ps | 34.5 / 26.1 / 23.3 ps at SS / TT / FF | top sign-off, commit 008b220 |
 | Static IR drop, tile share | 0.6% | 0.40% VDD, 0.41% VSS | tile sign-off |
-| Static IR drop, top share | 1.4% | 8.01% VDD, 7.73% VSS | top sign-off, commit 78d9d69 |
-| Slew, data pins | 320 ps | 732 ps at SS, 81 pins over | top sign-off, commit 78d9d69 |
-| Top routing | no overflow, no violations | 111 tracks of overflow at global route, no violations after detailed route, DRC and LVS pass | top flow and sign-off, commit 78d9d69 |
+| Static IR drop, top share | 1.4% | 3.59% VDD, 3.65% VSS | top sign-off, commit 008b220 |
+| Slew, data pins | 320 ps | no pin over at SS, TT or FF | top sign-off, commit 008b220 |
+| Top routing | no overflow, no violations | 17 tracks of overflow at global route, no violations after detailed route, DRC and LVS pass | top flow and sign-off, commit 008b220 |
+| Liberty views against the layout | 10 ps | tile 0.5 ps; block 17.0 ps on 13 sample inputs | `make LEVEL=rxeq checks`, commit 008b220 |
 | SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks` |
 | Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off |
 | Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off |
@@ -57,7 +61,8 @@ sign-off of both levels, and lints the RTL at `TAPS` 2, 3 and 4. It ends with a
 | `make LEVEL=rxeq place` | top placed with the tile's views, in `build/rxeq/` |
 | `make LEVEL=rxeq final` | top routed, repaired on its routed wires, filled and streamed to GDS with the tile merged |
 | `make LEVEL=rxeq checks scan-shift reset-x-top` | the project's own checks, the scan shift and the reset from X on the routed top |
-| `make signoff` | both levels rebuilt to GDS, judged by `signoff`, then the project's own checks |
+| `make signoff` | both levels rebuilt to GDS, judged by `signoff`, then the hand-off views and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
 | `make counts`, `make image`, `make image-final` | cell counts by unit, pictures of the placement and of the final layout |
 | `make bench` | the testbench at the package's `TAPS` |
 | `make bench-taps` | the testbench and model at `TAPS` 2, 3 and 4 |
