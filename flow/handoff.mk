@@ -80,9 +80,12 @@ handoff:
 	@rm -rf $(HANDOFF_OUT) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)))
 
-	@python3 scripts/handoff_lef_check.py $(HANDOFF_OUT)/rxeq/rxeq.lef --macro rxeq
-	@python3 scripts/handoff_gds_check.py $(HANDOFF_OUT)/rxeq/rxeq.gds --top rxeq \
-	  --block rxeq_tile 8 $(HANDOFF_OUT)/rxeq_tile/rxeq_tile.gds
+	@$(if $(filter rxeq,$(HANDOFF_LEVELS)),python3 scripts/handoff_lef_check.py $(HANDOFF_OUT)/rxeq/rxeq.lef --macro rxeq,\
+	  echo "handoff: the block's abstract is not built with HANDOFF_LEVELS = $(HANDOFF_LEVELS), so not checked")
+	@$(if $(and $(filter rxeq,$(HANDOFF_LEVELS)),$(filter rxeq_tile,$(HANDOFF_LEVELS))),\
+	  python3 scripts/handoff_gds_check.py $(HANDOFF_OUT)/rxeq/rxeq.gds --top rxeq \
+	    --block rxeq_tile 8 $(HANDOFF_OUT)/rxeq_tile/rxeq_tile.gds,\
+	  echo "handoff: the merged GDS needs both levels, HANDOFF_LEVELS = $(HANDOFF_LEVELS), so not checked")
 	@python3 scripts/handoff_manifest.py $(HANDOFF_OUT) --sources $(HANDOFF_WORK)/sources.tsv \
 	  --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) -o $(HANDOFF_OUT)/manifest.tsv
 
