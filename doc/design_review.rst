@@ -146,7 +146,10 @@ First review
        (``runs/tile_signoff.rst``: 0.41%), and the top's sign-off run at
        commit 78d9d69 (``runs/top_signoff.rst``: 8.01%, against its share of
        1.4%). At commit 008b220, with the grid designed from the currents,
-       3.59%, still open (``runs/closure.rst``).
+       3.59%, still open (``runs/closure.rst``). A trial grid with feed points
+       added at the tiles' mid-height regenerated the tile's sources from the
+       top's grid script and passed the tile's whole sign-off run with them
+       (``runs/ir_tiles.rst``); it is not in version 1.0.
 
 Second review
 -------------

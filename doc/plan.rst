@@ -967,25 +967,24 @@ Open items
 ~~~~~~~~~~
 
 * The block's worst drop is still the tiles', 3.6% on both nets, because the
-  analysis puts each tile's current at the middle of its pins. An M6 pair at
-  the tiles' mid-height (VDD at y = 52.65 um) brings it to 11.0 mV on VDD and
-  13.7 mV on VSS (grid study), but it adds feed points to every
-  tile, so the tile must be signed off again, and it takes an M6 pair over
-  every tile.
-* Between the feed points and the M7 straps the tiles lose 7 mV of M6, which
-  more M7 or wider M6 over the tiles would cut. Both take tracks from the band
-  over tiles 0 and 1.
-* The north band's worst cells are the bottom rows over tile 1, 2.5 um below
-  the band's M6 strap (10.50 mV on VDD, 12.81 on VSS). Extending the band's
-  VSS M7 straps by 2 um to a 1.6 um M8 strap above the band's M6 gives 10.74
-  mV on VSS (grid study). That keeps the tracks but lengthens the
-  straps in the band, and needs a routing trial.
-* The spacing and via rules of the GDS deck were not run. The new straps
-  keep to the widths and cut pitches that passed sign-off's DRC on the
-  earlier grid, but the 0.48 um M8 straps and the SRAMs' M5 and M6 straps are
-  new shapes for the deck.
-* The block's supply pins are now 52 M9 straps of each net at 10.8 um.
-  :doc:`integration` must tell the chip's top-level owner to feed every one.
+  analysis puts each tile's whole current at one node in the middle of its
+  pins. A grid of the tiles' own closes it in a second study on the sign-off
+  database of commit 008b220: M6 at the top's places over the tiles (so that
+  the 110 feed points stay), one more M6 pair astride the tile's mid-height,
+  and M7 pairs 0.288 um wide every 10.8 um, each VSS strap over a VSS pin, in
+  place of the top's M7 over the tiles. The block's worst drop is then
+  8.09 mV (1.16%) on VDD at the south band and 8.97 mV (1.28%) on VSS at the
+  tiles; the M7 over the tiles takes 8.1% of the tracks against 6.6%. The
+  tile, signed off again with the added feed points, passes. Routed, that
+  grid is clean, but the block's four longest one-cycle paths come out 40 to
+  55 ps slower and the repair stage does not recover them (-55.0 ps at SS),
+  so version 1.0 keeps the grid above. The record of the static drop over
+  the tiles, with the layout runs, lists the grids and trials.
+* The north band's worst cells were the bottom rows over tile 1, 2.5 um below
+  the band's M6 strap (10.50 mV on VDD, 12.81 on VSS, on the database of
+  78d9d69; 7.13 and 7.64 mV in sign-off at 008b220).
+* The block's supply pins are 52 M9 straps of each net at 10.8 um.
+  :doc:`integration` tells the chip's top-level owner to feed every one.
 
 Scan and test
 -------------

@@ -153,6 +153,16 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 0
      - 62,328 die
 
+   * - Top, tiles' grid L after placement, trial h on 7ca4b06 (:doc:`ir_tiles`)
+     - top, 4
+     - GDS
+     - -55.0
+     - -1,172
+     - +5.5
+     - 11 tracks at global route
+     - 0
+     - 62,328 die
+
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
 ``rxeq_route.png`` and ``rxeq_tile_route.png`` the final layouts.
@@ -168,3 +178,5 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    timer_correlation
    handoff
    closure
+   ir_tiles
+   release

@@ -206,10 +206,38 @@ places, so the tile's sign-off stands. Sign-off's drop went from 8.01% VDD and
 7.73% VSS to 3.59% and 3.65%. The worst point is the middle of a tile's M5
 pins, where the analysis puts the tile's whole current. The drop along the
 tile's own pins from the top's crossings to that point is about 15 mV, and 7 mV
-more lie in the M6 over the tiles between the crossings and the M7 straps. An
-M6 pair at the tiles' mid-height brought it to 1.57% and 1.96% in a grid
-study, still over 1.4%, and would change the tile's feed points and take
-tracks over tiles 0 and 1. This class stays open.
+more lie in the M6 over the tiles between the crossings and the M7 straps.
+
+A grid of the tiles' own, with an M6 pair at their mid-height and M7 pairs
+every 10.8 um over them, brings the block to 1.16% and 1.28% in a study, and
+the tile passes its sign-off again with the added feed points. Routed, it
+leaves the block's four longest one-cycle paths 40 to 55 ps short of setup
+after repair, so version 1.0 keeps the grid of 008b220 and this class stays
+open. The study, ten routing trials and the decision are in
+:doc:`ir_tiles`.
+
+Liberty views of the block
+--------------------------
+
+The project's Liberty check compares the block's views with extracted timing
+of the routed block at SS, TT and FF, and misses its 10 ps limit on 30 arcs of
+13 sample inputs (worst 17.0 ps, ``smp_data[24]`` setup at SS) and on
+``ahb_size[1]`` (10.7 ps). Traced on the layout of 008b220: ``smp_data[24]``
+enters at x = 148.3 um on the north edge, and its port buffer stands at
+x = 257.5 um, 109 um away, where global placement put it; its register stands
+at x = 200.0 um. ``ahb_size[1]`` has no port buffer at all: repair took it
+out in the placement stage, and the pin drives an INVx1 114 um away. A view
+lumps the wire from the pin to its first cell into the pin's capacitance,
+while the routed design times it as a wire, so the two differ most on these
+inputs. Other inputs' first cells also stand far from their pins (the AHB
+inputs' 50 to 92 um), but their views agree within the limit.
+
+Putting each input's buffer beside its pin after global placement, and
+keeping repair off it, takes that wire out of the view. In the trials it
+displaced the band's cells and the AHB logic along the west edge: with only
+the sample inputs' buffers moved, the repair stage ended 183.5 ps short of
+setup at SS (trial g in :doc:`ir_tiles`). The misses stay listed in
+``signoff/pending``.
 
 Sign-off excerpts
 -----------------
