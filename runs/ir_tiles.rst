@@ -204,6 +204,18 @@ without room (d, the router's message names the wires over tile 1 and the
 supply straps that cross them); the 0.288 um straps of Hs and L routed clean
 (f, h).
 
+Sign-off's own drop check on trial h's routed layout (``signoff run
+signoff/rxeq.toml --only ir`` in the trial's checkout, with the tile's power
+from its own run) passes on both nets:
+
+::
+
+   drop/VDD  pass  1.2663 % (at most 1.4), 8.86 mV at rebuffer70024 (192.834, 103.95)
+   drop/VSS  pass  1.3286 % (at most 1.4), 9.3 mV at rebuffer69770 (193.077, 103.68)
+
+The worst points are now repeaters in the north band's lowest rows over the
+boundary of tiles 1 and 2, not the tiles.
+
 Trial h is the nearest to closing: the repair stage leaves four paths that
 cross the block in one cycle, each slower by 40 to 60 ps than on 008b220:
 
@@ -227,7 +239,8 @@ Decision
 
 Version 1.0 keeps the grid of 008b220, whose layout meets setup and hold in
 sign-off, and the static drop stays open. Grid L passes the drop with 0.8 mV
-to spare in the study and routes clean over every tile, but costs 55 ps of
+to spare in the study and 0.5 mV in sign-off's check of the routed trial, and
+routes clean over every tile, but costs 55 ps of
 setup on the block's longest paths, which the repair stage does not recover.
 Closing it needs those paths shorter or pipelined, not a different grid. The
 change of trial h is kept as ``runs/tile_grid.patch`` (``git diff`` of its
