@@ -141,10 +141,15 @@ pin-report:
 	$(if $(filter rxeq,$(VIEW_LEVELS)),@python3 scripts/pin_report.py $(VIEW_DIR)/rxeq/rxeq.lef --macro rxeq --sides)
 
 # Every check of the level, going on after a failure. Each item is named LEVEL/check/item, without a colon,
-# so that a miss can stand in the pending list as a row of the project's own.
+# so that a miss can stand in the pending list as a row of the project's own. The latency runs from the top's
+# delay buffer through the tile to the top's soft-value port, so it is checked with the top, whose netlist
+# the tile's part of a clean make signoff has not yet built.
+LEVEL_CHECKS := check-clocks flat-timing check-vt $(if $(filter rxeq,$(LEVEL)),check-latency) check-liberty pin-report
+
 checks:
-	@passed=0; failed=0; \
-	for check in check-clocks flat-timing check-vt check-latency check-liberty pin-report; do \
+	@$(if $(filter rxeq,$(LEVEL)),,echo "checks: check-latency is checked with the top, not at $(LEVEL)";) \
+	passed=0; failed=0; \
+	for check in $(LEVEL_CHECKS); do \
 	  echo "checks: $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
