@@ -9,6 +9,10 @@ registers are in :doc:`interface`.
 Views
 -----
 
+Version 1.0 is commit 92e3f20. Its release run rebuilt both levels from a
+clean checkout into the same routed databases as commit 008b220, so the
+figures below that name 008b220 hold for 1.0 (``runs/release.rst``).
+
 The block is handed over as GDS (the tile merged), LEF, Liberty at SS, TT and
 FF, the routed netlist, SPEF at each corner and the SDC of each mode (``func``
 and ``shift``). ``make handoff`` builds all of them for the block and the tile
@@ -24,9 +28,11 @@ and obstructions over its whole outline on M1 to M7. The project's Liberty
 check compares each view's boundary arcs with the routed layout at SS, TT and
 FF. At commit 008b220 the tile's views agree within 0.5 ps, but the block's
 inputs ``smp_data`` miss the 10 ps limit on 30 arcs at SS and TT, by up to
-17.0 ps, and ``ahb_size[1]`` on one (``runs/handoff.rst``). The view likely
-lumps the wire to such an input's first cell as a pin capacitance, so treat
-the block's input arcs at SS and TT as good to about 20 ps.
+17.0 ps, and ``ahb_size[1]`` on one (``runs/handoff.rst``). On these
+inputs the port buffer stands up to 110 um from the pin, or is missing
+(``ahb_size[1]``), and the view lumps that wire into the pin's capacitance
+(``runs/closure.rst``), so treat the block's input arcs at SS and TT as good
+to about 20 ps.
 
 Clock reference
 ---------------

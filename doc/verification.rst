@@ -306,6 +306,16 @@ passes again at ``TAPS`` 2, 3 and 4 (``make bench-taps``), and sign-off's
 bench (16 items) and gate-level runs (24 items, from all ones and two random
 start states) pass on the routed top of commit 008b220.
 
+At the release commit 92e3f20 (version 1.0; the RTL and testbench are those of
+13cfaf3), in a clean clone: every run passes at ``TAPS`` 2, 3 and 4
+(``make bench-taps BENCH_DIR=build/verif/bench_taps BENCH_THREADS=4``, 36
+runs), and ``make signoff`` gives, at both levels, sign-off's bench (15 items
+on the tile, 16 on the block), gate-level runs (24 items each), coverage
+(100% of lines and branches), mutants (tile 29 of 30 and 18 of 20 caught,
+block 30 of 30 and 20 of 20), the scan shift through every chain and the
+reset from X of the tile, of the block and of the RTL at ``TAPS`` 2, 3 and 4,
+all passing.
+
 .. list-table::
    :header-rows: 1
 

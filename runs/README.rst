@@ -163,6 +163,16 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 0
      - 62,328 die
 
+   * - Release 1.0, clean make signoff, 92e3f20 (:doc:`release`)
+     - both, 4
+     - GDS, tile SIGNOFF PASS, top SIGNOFF OPEN
+     - +5.0
+     - 0
+     - +6.2
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
+
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
 ``rxeq_route.png`` and ``rxeq_tile_route.png`` the final layouts.

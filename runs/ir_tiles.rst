@@ -226,7 +226,10 @@ cross the block in one cycle, each slower by 40 to 60 ps than on 008b220:
    -40.5 u_transport/gat_east[55] -> u_update/gather_data[55]
     -1.8 u_ahb/cross_addr[4] -> u_cfg/cross_rdata[13]
 
-Run again on h's routed database with buffering allowed, the repair stage
+The worst of them ends in an INVx1 that drives 27.7 fF with a 382 ps edge
+at SS, over the 320 ps limit, after the repair stage's own slew repair; that
+stage's repair of the routed wires, not the grid, is where the next attempt
+should start. Run again on h's routed database with buffering allowed, the repair stage
 ended at the same -55.0 ps: its own table shows it inserting no buffer and
 taking back every step past the first sizing. With a larger area allowance as
 well, its table stopped at -46.3 ps, and with no move list at -44.2 ps (both

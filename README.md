@@ -11,39 +11,44 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
 ![Routed top: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
 
-**Status: not signed off.** Both levels are routed and streamed to GDS at full
-size (`TAPS` = 4). The tile is signed off (SIGNOFF PASS on this checkout). The
-top's whole sign-off run at commit 008b220 ends in SIGNOFF OPEN: setup, hold,
-port skew, slew, DRC, LVS and every other check pass, and the static IR drop
-(3.59% VDD, 3.65% VSS against the top's 1.4%) stays open, listed in
-`signoff/pending` with its cause (`runs/closure.rst`). The project's own checks
-pass but the Liberty check of the block's views, which misses its 10 ps limit on
-13 sample inputs. After RTL freeze the gather was split in two halves on the
-sign-off setup report; the outlines are derived in the plan.
+**Status: release 1.0 (commit 92e3f20), not signed off.** Both levels are
+routed and streamed to GDS at full size (`TAPS` = 4), and one `make signoff`
+from a clean checkout of the release commit rebuilt and judged them
+(`runs/release.rst`). The tile is signed off (SIGNOFF PASS). The top ends in
+SIGNOFF OPEN: setup, hold, port skew, slew, DRC, LVS, the gate-level runs and
+every other check pass, and the static IR drop (3.59% VDD, 3.65% VSS against
+the top's 1.4%) stays open, listed in `signoff/pending` with its cause. A grid
+of the tiles' own passes the drop (1.27% and 1.33% in sign-off's check of a
+routed trial) but leaves the block's longest paths 55 ps short of setup, so
+1.0 keeps the earlier grid (`runs/ir_tiles.rst`). The project's own checks
+pass but the Liberty check of the block's views, which misses its 10 ps limit
+on 13 sample inputs and `ahb_size[1]`. After RTL freeze the gather was split
+in two halves on the sign-off setup report; the outlines are derived in the
+plan.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, commit 008b220 |
-| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off on this checkout, `runs/tile_signoff.rst` |
-| Compute clock at SS, top | 888.889 ps | WNS +5.0 ps routed, hold +27.3 / +6.2 ps at SS / FF | top sign-off, commit 008b220, `runs/closure.rst` |
-| Flat timing, top | 0 ps at SS, TT, FF | setup +4.3 ps, hold +6.3 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, commit 008b220 |
-| Tile utilization | 58% | 57.70% after placement | `runs/tile_place.rst`, commit 4bf406d |
-| Top utilization | 53% | 54.30% after placement | top flow, commit 008b220 |
+| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, release run, commit 92e3f20 |
+| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, release run, commit 92e3f20 |
+| Compute clock at SS, top | 888.889 ps | WNS +5.0 ps routed, hold +27.3 / +6.2 ps at SS / FF | top sign-off, release run, commit 92e3f20 |
+| Flat timing, top | 0 ps at SS, TT, FF | setup +4.6 ps, hold +6.3 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, release run, commit 92e3f20 |
+| Tile utilization | 58% | 57.70% after placement | tile flow, release run, commit 92e3f20 |
+| Top utilization | 53% | 54.30% after placement | top flow, release run, commit 92e3f20 |
 | Cells, tile / block as placed | about 26,000 / 225,000 | 22,005 / 220,587 | `runs/trial_synthesis.rst`, commit 4bf406d |
-| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, commit 008b220 |
-| Tile clock insertion, skew | 350 ps, 80 ps | 164 ps at SS, 10 ps | tile sign-off |
-| Block insertion, skew | 595 ps, 100 ps | 595.0 ps at SS, skew 83.3 / 62.5 / 56.0 ps at SS / TT / FF | `make LEVEL=rxeq checks`, commit 008b220 |
-| Port skew, block | 44.4 ps | 34.5 / 26.1 / 23.3 ps at SS / TT / FF | top sign-off, commit 008b220 |
-| Static IR drop, tile share | 0.6% | 0.40% VDD, 0.41% VSS | tile sign-off |
-| Static IR drop, top share | 1.4% | 3.59% VDD, 3.65% VSS | top sign-off, commit 008b220 |
-| Slew, data pins | 320 ps | no pin over at SS, TT or FF | top sign-off, commit 008b220 |
-| Top routing | no overflow, no violations | 17 tracks of overflow at global route, no violations after detailed route, DRC and LVS pass | top flow and sign-off, commit 008b220 |
-| Liberty views against the layout | 10 ps | tile 0.5 ps; block 17.0 ps on 13 sample inputs | `make LEVEL=rxeq checks`, commit 008b220 |
-| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks` |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off |
+| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, release run, commit 92e3f20 |
+| Tile clock insertion, skew | 350 ps, 80 ps | 186.7 ps at SS, skew 11.9 ps | `make LEVEL=rxeq_tile checks`, release run, commit 92e3f20 |
+| Block insertion, skew | 595 ps, 100 ps | 595.0 ps at SS (no margin), skew 83.3 / 62.5 / 56.0 ps at SS / TT / FF | `make LEVEL=rxeq checks`, release run, commit 92e3f20 |
+| Port skew, block | 44.4 ps | 34.5 / 26.1 / 23.3 ps at SS / TT / FF | top sign-off, release run, commit 92e3f20 |
+| Static IR drop, tile share | 0.6% | 0.41% | tile sign-off, release run, commit 92e3f20 |
+| Static IR drop, top share | 1.4% | 3.59% VDD, 3.65% VSS (open) | top sign-off, release run, commit 92e3f20 |
+| Slew, data pins | 320 ps | no pin over at SS, TT or FF | top sign-off, release run, commit 92e3f20 |
+| Top routing | no overflow, no violations | 17 tracks of overflow at global route (open), no violations after detailed route, DRC and LVS pass | top flow and sign-off, release run, commit 92e3f20 |
+| Liberty views against the layout | 10 ps | tile 0.5 ps; block 17.0 ps on 13 sample inputs and `ahb_size[1]` (open) | `make checks`, release run, commit 92e3f20 |
+| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks`, release run, commit 92e3f20 |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off, release run, commit 92e3f20 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off, release run, commit 92e3f20 |
 
 ## Building and testing
 
@@ -61,7 +66,7 @@ sign-off of both levels, and lints the RTL at `TAPS` 2, 3 and 4. It ends with a
 | `make LEVEL=rxeq place` | top placed with the tile's views, in `build/rxeq/` |
 | `make LEVEL=rxeq final` | top routed, repaired on its routed wires, filled and streamed to GDS with the tile merged |
 | `make LEVEL=rxeq checks scan-shift reset-x-top` | the project's own checks, the scan shift and the reset from X on the routed top |
-| `make signoff` | both levels rebuilt to GDS, judged by `signoff`, then the hand-off views and the project's own checks |
+| `make signoff` | both levels rebuilt to GDS, judged by `signoff`, then the hand-off views and the project's own checks, the scan shift and the reset from X; its exit status is not 0 while any of these fails, the listed misses included |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
 | `make counts`, `make image`, `make image-final` | cell counts by unit, pictures of the placement and of the final layout |
 | `make bench` | the testbench at the package's `TAPS` |
@@ -76,6 +81,27 @@ synthesis, layout, simulation and equivalence tools and the versions used are
 listed in [tools/README.rst](tools/README.rst); OpenROAD-flow-scripts with its
 ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout and Python 3.
 
+## Release 1.0
+
+Version 1.0 is commit 92e3f20. It holds the RTL, constraints, layout scripts
+and sign-off configurations of both levels; `make signoff` and `make handoff`
+rebuild from it the routed tile and top (the same databases, byte for byte, as
+commit 008b220's), their sign-off reports and the hand-off views with a
+manifest (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both
+levels). Both commands were run from a clean checkout of that commit
+(`runs/release.rst`).
+
+- Closed: the tile (SIGNOFF PASS); at the top, setup, hold, port skew, slew,
+  clock insertion and skew, DRC, LVS, equivalence, gate-level runs, coverage
+  and mutants; the scan shift through all eight chains and the reset from X.
+- Open, with their causes in `signoff/pending`: the top's static IR drop
+  (3.65% against 1.4%) and the Liberty views of 13 sample inputs and
+  `ahb_size[1]` (up to 17.0 ps against 10 ps). Also open: clock insertion at
+  SS lies exactly on its 595 ps limit, and global route leaves 17 tracks of
+  overflow.
+- The block is therefore **not signed off**, and `signoff run --release` was
+  not run. `make signoff` ends with exit status 2 on the Liberty check.
+
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with its floorplan and clocking
@@ -84,3 +110,4 @@ ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout and Python 3.
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records
+- [runs/release.rst](runs/release.rst): the release run of version 1.0
