@@ -227,9 +227,14 @@ cross the block in one cycle, each slower by 40 to 60 ps than on 008b220:
     -1.8 u_ahb/cross_addr[4] -> u_cfg/cross_rdata[13]
 
 The worst of them ends in an INVx1 that drives 27.7 fF with a 382 ps edge
-at SS, over the 320 ps limit, after the repair stage's own slew repair; that
-stage's repair of the routed wires, not the grid, is where the next attempt
-should start. Run again on h's routed database with buffering allowed, the repair stage
+at SS, over the 320 ps limit, after the repair stage's own slew repair. Its
+cells stand where they stood in 008b220, but its routed wires are longer:
+from ``u_inport/middle_data[110]`` under tile 4 to ``u_inport/in_data[110]``
+in the west region they add up to 560 um in h against 467 um in 008b220
+(the last leg, into the register, 125 um against 62 um). The route runs along
+the south band and the lower part of tiles 0 to 3, where the tiles' M7 pairs
+now stand every 10.8 um; the tracks they take there, not the repair, are the
+likeliest cause. Run again on h's routed database with buffering allowed, the repair stage
 ended at the same -55.0 ps: its own table shows it inserting no buffer and
 taking back every step past the first sizing. With a larger area allowance as
 well, its table stopped at -46.3 ps, and with no move list at -44.2 ps (both
@@ -244,8 +249,11 @@ Version 1.0 keeps the grid of 008b220, whose layout meets setup and hold in
 sign-off, and the static drop stays open. Grid L passes the drop with 0.8 mV
 to spare in the study and 0.5 mV in sign-off's check of the routed trial, and
 routes clean over every tile, but costs 55 ps of
-setup on the block's longest paths, which the repair stage does not recover.
-Closing it needs those paths shorter or pipelined, not a different grid. The
+setup on the block's longest paths, which the repair stage does not recover:
+their routes along the south band grew by a fifth. Next steps, not yet tried:
+keep the tiles' M7 pairs off the lower and upper 20 um of each tile, where
+the bands' buses cross (a grid per part of the tile, or straps of the top's
+own there), or give those buses a register stage of their own. The
 change of trial h is kept as ``runs/tile_grid.patch`` (``git diff`` of its
 flow files and the tile's sources against commit 7ca4b06): the tiles' macro
 grid in ``pdn.tcl``, its build after placement (``tile_straps.tcl``), and the
