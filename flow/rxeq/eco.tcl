@@ -7,6 +7,11 @@ set_propagated_clock [all_clocks]
 # Bar the cells that synthesis barred, since this stage's own script sets no list. Without it the repairs
 # here took 38 of the platform's xp and x1p cells, and one INVxp67 drove its wire with 365 ps edges.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The tiles' own straps over their middle (pdn.tcl), built on the routed layout so that the placement and the
+# routes before this stage stay those of the top grid alone. The detailed route below moves the signal wires
+# that they cross.
+source [file join [file dirname [info script]] tile_straps.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source $::env(PRE_FINAL_REPORT_TCL)
