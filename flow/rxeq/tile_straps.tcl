@@ -168,6 +168,95 @@ namespace eval tile_straps {
     }
   }
 
+  # The middle's records, with each M7 strap cut short of the outer parts' straps that it would touch, and
+  # its cuts beyond the cut dropped. The tiles' M7 pairs and the top grid's stand at different pitches, so
+  # over some tiles a strap of each meets the other over the M6 pair that both land on, some of them of
+  # the other net.
+  proc clear_of {middle outer} {
+    variable dbu
+    set margin [expr {round(0.2 * $dbu)}]
+    set ranges {}
+    set kept {}
+    foreach record $middle {
+      lassign $record net kind layer x0 y0 y1 x1
+      if {$kind ne "strap"} {
+        continue
+      }
+      foreach other $outer {
+        lassign $other - okind - ox0 oy0 oy1 ox1
+        if {$okind ne "strap" || $ox0 >= $x1 + $margin || $ox1 <= $x0 - $margin
+            || $oy0 >= $y1 + $margin || $oy1 <= $y0 - $margin} {
+          continue
+        }
+        if {$oy0 + $oy1 < $y0 + $y1} {
+          set y0 [expr {max($y0, $oy1 + $margin)}]
+        } else {
+          set y1 [expr {min($y1, $oy0 - $margin)}]
+        }
+      }
+      lappend ranges [list $net $x0 $x1 $y0 $y1]
+      if {$y1 > $y0} {
+        lappend kept [list $net strap $layer $x0 $y0 $y1 $x1]
+      }
+    }
+    # A cut stays where its strap still runs
+    foreach record $middle {
+      lassign $record net kind name x y
+      if {$kind eq "strap"} {
+        continue
+      }
+      foreach range $ranges {
+        lassign $range rnet x0 x1 y0 y1
+        if {$rnet eq $net && $x >= $x0 && $x <= $x1} {
+          if {$y >= $y0 && $y <= $y1} {
+            lappend kept $record
+          }
+          break
+        }
+      }
+    }
+    return $kept
+  }
+
+  # Fail where an M7 strap over a tile comes within 0.1 um of one of the other net, closer than the grid's own
+  # pairs (0.128 um)
+  proc check_apart {} {
+    variable block
+    variable dbu
+    set margin [expr {round(0.1 * $dbu)}]
+    set straps {}
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [tile_under $box] ne {} && [on_m7 $box]} {
+            lappend straps [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    set close 0
+    foreach a $straps {
+      lassign $a net ax0 ay0 ax1 ay1
+      if {$net ne "VDD"} {
+        continue
+      }
+      foreach b $straps {
+        lassign $b other bx0 by0 bx1 by1
+        if {$other eq "VSS" && $bx0 < $ax1 + $margin && $bx1 > $ax0 - $margin
+            && $by0 < $ay1 + $margin && $by1 > $ay0 - $margin} {
+          if {[incr close] <= 5} {
+            puts [format "tile_straps: VDD and VSS M7 within 0.1 um at (%.3f %.3f)" \
+              [expr {max($ax0, $bx0) / double($dbu)}] [expr {max($ay0, $by0) / double($dbu)}]]
+          }
+        }
+      }
+    }
+    if {$close} {
+      error "tile_straps: $close pairs of VDD and VSS M7 straps over the tiles within 0.1 um"
+    }
+    puts "tile_straps: [llength $straps] M7 straps over the tiles, no two of VDD and VSS within 0.1 um"
+  }
+
   proc clear {} {
     variable block
     foreach name {VDD VSS} {
@@ -193,10 +282,11 @@ namespace eval tile_straps {
     set ::env(TILE_STRAPS) 1
     source $script
     pdngen
-    set middle [records middle]
+    set middle [clear_of [records middle] $outer]
     set removed [remove]
     add $outer
     add $middle
+    check_apart
     puts "tile_straps: [llength $outer] M7 shapes kept over the tiles' lower and upper parts,\
       [llength $middle] over their middle, $removed of the tiles' grid removed"
   }
