@@ -93,6 +93,13 @@ namespace eval eco {
   }
 }
 
+# Route the signal wires that the tiles' straps cross around them first, so that the repairs below time their
+# final routes. Repaired before this route, the wires moved around the straps left the gather select 3.7 ps
+# short of setup at SS in a trial.
+set all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$::env(DETAILED_ROUTE_ARGS)]
+detailed_route {*}$all_args
+source [file join [file dirname [info script]] post_drt.tcl]
+
 # Time the routed layout on its extracted wires
 extract_routed 5_4_eco_routed
 
@@ -164,7 +171,6 @@ foreach net $changed {
 }
 puts "eco: [llength $changed] nets routed again"
 global_route -end_incremental
-set all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$::env(DETAILED_ROUTE_ARGS)]
 detailed_route {*}$all_args
 source [file join [file dirname [info script]] post_drt.tcl]
 
