@@ -113,69 +113,81 @@ proc signoff_constraints {} {
 }
 signoff_constraints
 stage::report routed
-set before [eco::snapshot]
-global_route -start_incremental
 
-# Size up the clock buffers whose leaves are slow at SS. Sign-off allows 60 ps at TT, about 77 ps at SS on
-# these wires, and the tree builder's estimate left some leaves over it once routed.
-set clock_slew 70
-set leaves [eco::slow_leaves $clock_slew]
-foreach name $leaves {
-  set inst [$eco::block findInst $name]
-  if {[[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} {
-    replace_cell $inst BUFx16f_ASAP7_75t_L
+# Repair in rounds, each timed on the extracted wires of the route that the one before left, until setup at
+# SS and hold at FF are met or three rounds have run. The route after a round's repairs moves some wires that
+# it did not time, which left a crossing 7.0 ps short of setup at SS after one round in a trial.
+for {set round 1} {$round <= 3} {incr round} {
+  set before [eco::snapshot]
+  global_route -start_incremental
+
+  # Size up the clock buffers whose leaves are slow at SS. Sign-off allows 60 ps at TT, about 77 ps at SS on
+  # these wires, and the tree builder's estimate left some leaves over it once routed.
+  set clock_slew 70
+  set leaves [eco::slow_leaves $clock_slew]
+  foreach name $leaves {
+    set inst [$eco::block findInst $name]
+    if {[[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} {
+      replace_cell $inst BUFx16f_ASAP7_75t_L
+    }
+  }
+  puts "eco: [llength $leaves] clock buffers over $clock_slew ps at SS"
+
+  # Repair the edges that sign-off's extraction finds over the limit. The placement's estimate put long
+  # wires in the bands under it.
+  repair_design -slew_margin 5
+
+  # Repair setup by threshold voltage and size, with the sized cells placed again beside their old places,
+  # and hold with every other cell left where it stands. Left free, the repair moved cells along late paths
+  # and changed the clock tree. With the bands' buses split between the north and the south band, the
+  # router takes the changed cells' nets back in a few minutes.
+  set steady {-skip_cell_moves -skip_placing_again}
+
+  # Hold the crossings to mode shift's 300 ps of setup uncertainty, under which their one-period bound is
+  # tighter than in mode func
+  set_clock_uncertainty -setup 300 -from [get_clocks clk] -to [get_clocks hclk]
+  set_clock_uncertainty -setup 300 -from [get_clocks hclk] -to [get_clocks clk]
+  repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -skip_cell_moves
+
+  # Repair hold 5 ps past the edge, which covers what is left between this timer and sign-off's on the inputs
+  repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 2 {*}$steady
+
+  # Legalize only the new and changed cells, with every other cell locked where it stands
+  set locked {}
+  foreach inst [$eco::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+        && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Clear the wires of every net whose cells changed, then route them again
+  set changed [eco::touched_nets $before]
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$all_args
+  source [file join [file dirname [info script]] post_drt.tcl]
+
+  # Time the result on its extracted wires
+  extract_routed 5_4_eco
+  signoff_constraints
+  set setup [worst_slack -max -scene slow]
+  set hold [worst_slack -min -scene fast]
+  puts [format "eco: round %d ends with setup %.1f ps at SS, hold %.1f ps at FF" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    break
   }
 }
-puts "eco: [llength $leaves] clock buffers over $clock_slew ps at SS"
-
-# Repair the edges that sign-off's extraction finds over the limit. The placement's estimate put long
-# wires in the bands under it.
-repair_design -slew_margin 5
-
-# Repair setup by threshold voltage and size, with the sized cells placed again beside their old places,
-# and hold with every other cell left where it stands. Left free, the repair moved cells along late paths
-# and changed the clock tree. With the bands' buses split between the north and the south band, the
-# router takes the changed cells' nets back in a few minutes.
-set steady {-skip_cell_moves -skip_placing_again}
-
-# Hold the crossings to mode shift's 300 ps of setup uncertainty, under which their one-period bound is
-# tighter than in mode func
-set_clock_uncertainty -setup 300 -from [get_clocks clk] -to [get_clocks hclk]
-set_clock_uncertainty -setup 300 -from [get_clocks hclk] -to [get_clocks clk]
-repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -skip_cell_moves
-
-# Repair hold 5 ps past the edge, which covers what is left between this timer and sign-off's on the inputs
-repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 2 {*}$steady
-
-# Legalize only the new and changed cells, with every other cell locked where it stands
-set locked {}
-foreach inst [$eco::block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
-      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Clear the wires of every net whose cells changed, then route them again
-set changed [eco::touched_nets $before]
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] nets routed again"
-global_route -end_incremental
-detailed_route {*}$all_args
-source [file join [file dirname [info script]] post_drt.tcl]
-
-# Time the result on its extracted wires
-extract_routed 5_4_eco
-signoff_constraints
 stage::report eco
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
