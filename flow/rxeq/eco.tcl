@@ -77,6 +77,58 @@ namespace eval eco {
     return $nets
   }
 
+  # Size up the buffer or inverter that drives each pin over its slew limit, to the smallest drive of at least
+  # twice its own, and return the pins whose driver is neither
+  proc size_slow_drivers {} {
+    variable block
+    with_output_to_variable report { report_check_types -max_slew -violators -digits 1 }
+    set drivers {}
+    set left {}
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      set driver {}
+      if {[llength $pin] == 1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $driver] != 1} {
+        lappend left $name
+        continue
+      }
+      lappend drivers [get_full_name [get_property $driver instance]]
+    }
+    set sized 0
+    foreach name [lsort -unique $drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_([LR])$} $master -> kind drive fast vt]} {
+        lappend left $name
+        continue
+      }
+      set sizes [expr {$kind eq "BUF" ? {2 3 4 5 6f 8 10 12 12f 16f 24} : {1 2 3 4 5 6 8 11 13}}]
+      set new ""
+      foreach size $sizes {
+        if {[string trimright $size f] >= 2 * $drive} {
+          set candidate ${kind}x${size}_ASAP7_75t_$vt
+          if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+            set new $candidate
+            break
+          }
+        }
+      }
+      if {$new eq ""} {
+        lappend left $name
+        continue
+      }
+      replace_cell $inst $new
+      incr sized
+    }
+    puts "eco: $sized drivers of pins over their slew limit sized up"
+    return $left
+  }
+
   # Clock buffers whose register clock pins see an edge slower than the aim at SS
   proc slow_leaves {aim} {
     set leaves {}
@@ -115,8 +167,10 @@ signoff_constraints
 stage::report routed
 
 # Repair in rounds, each timed on the extracted wires of the route that the one before left, until setup at
-# SS and hold at FF are met or three rounds have run. The route after a round's repairs moves some wires that
-# it did not time, which left a crossing 7.0 ps short of setup at SS after one round in a trial.
+# SS, hold at FF and every slew and load limit are met, or three rounds have run. The route after a round's
+# repairs moves some wires that it did not time, which left a crossing 7.0 ps short of setup at SS after one
+# round in a trial; after the second, setup and hold were met but a buffer that the round's slew repair had
+# added drove its wire with 360 ps edges at SS, and its load saw 488 ps.
 for {set round 1} {$round <= 3} {incr round} {
   set before [eco::snapshot]
   global_route -start_incremental
@@ -134,8 +188,12 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: [llength $leaves] clock buffers over $clock_slew ps at SS"
 
   # Repair the edges that sign-off's extraction finds over the limit. The placement's estimate put long
-  # wires in the bands under it.
-  repair_design -slew_margin 5
+  # wires in the bands under it. After the first round, size up the drivers of the pins still over it
+  # instead: the buffers that the second round's repair added on the routed layout stood where the route
+  # did not reach them, and their wires came out slower than the ones they split.
+  if {$round == 1 || [llength [eco::size_slow_drivers]]} {
+    repair_design -slew_margin 5
+  }
 
   # Repair setup by threshold voltage and size, with the sized cells placed again beside their old places,
   # and hold with every other cell left where it stands. Left free, the repair moved cells along late paths
@@ -184,8 +242,11 @@ for {set round 1} {$round <= 3} {incr round} {
   signoff_constraints
   set setup [worst_slack -max -scene slow]
   set hold [worst_slack -min -scene fast]
-  puts [format "eco: round %d ends with setup %.1f ps at SS, hold %.1f ps at FF" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts [format "eco: round %d ends with setup %.1f ps at SS, hold %.1f ps at FF, %d pins over their slew limit,\
+    %d over their load limit" $round $setup $hold $slews $loads]
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
     break
   }
 }
