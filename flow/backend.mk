@@ -106,7 +106,7 @@ $(BLOCK_VIEWS)/$(LEVEL)_%.lib: $(BUILD)/final/$(LEVEL).def scripts/block_views.t
 views: $(BLOCK_VIEWS)/$(LEVEL).lef $(foreach corner,slow typical fast,$(BLOCK_VIEWS)/$(LEVEL)_$(corner).lib)
 
 # IR feed points of the tile, where the top's M6 straps cross its M5 straps
-signoff/rxeq_tile_power.toml: build/rxeq_tile/final/rxeq_tile.def scripts/tile_power_sources.py flow/rxeq/pdn.tcl
-	@python3 scripts/tile_power_sources.py $< --grid flow/rxeq/pdn.tcl -o $@
+signoff/rxeq_tile_power.toml: build/rxeq_tile/final/rxeq_tile.def scripts/tile_power_sources.py flow/rxeq/pdn.tcl flow/rxeq/sizes.tcl
+	@python3 scripts/tile_power_sources.py $< --grid flow/rxeq/pdn.tcl --sizes flow/rxeq/sizes.tcl -o $@
 
 power-sources: signoff/rxeq_tile_power.toml

@@ -8,7 +8,6 @@ sources.VDD = [
   ["M5", 1.572, 23.064],
   ["M5", 1.572, 33.864],
   ["M5", 1.572, 44.664],
-  ["M5", 1.572, 50.298],
   ["M5", 1.572, 55.464],
   ["M5", 1.572, 66.264],
   ["M5", 1.572, 77.064],
@@ -19,7 +18,6 @@ sources.VDD = [
   ["M5", 6.972, 23.064],
   ["M5", 6.972, 33.864],
   ["M5", 6.972, 44.664],
-  ["M5", 6.972, 50.298],
   ["M5", 6.972, 55.464],
   ["M5", 6.972, 66.264],
   ["M5", 6.972, 77.064],
@@ -30,7 +28,6 @@ sources.VDD = [
   ["M5", 12.372, 23.064],
   ["M5", 12.372, 33.864],
   ["M5", 12.372, 44.664],
-  ["M5", 12.372, 50.298],
   ["M5", 12.372, 55.464],
   ["M5", 12.372, 66.264],
   ["M5", 12.372, 77.064],
@@ -41,7 +38,6 @@ sources.VDD = [
   ["M5", 17.772, 23.064],
   ["M5", 17.772, 33.864],
   ["M5", 17.772, 44.664],
-  ["M5", 17.772, 50.298],
   ["M5", 17.772, 55.464],
   ["M5", 17.772, 66.264],
   ["M5", 17.772, 77.064],
@@ -52,7 +48,6 @@ sources.VDD = [
   ["M5", 23.172, 23.064],
   ["M5", 23.172, 33.864],
   ["M5", 23.172, 44.664],
-  ["M5", 23.172, 50.298],
   ["M5", 23.172, 55.464],
   ["M5", 23.172, 66.264],
   ["M5", 23.172, 77.064],
@@ -63,7 +58,6 @@ sources.VDD = [
   ["M5", 28.572, 23.064],
   ["M5", 28.572, 33.864],
   ["M5", 28.572, 44.664],
-  ["M5", 28.572, 50.298],
   ["M5", 28.572, 55.464],
   ["M5", 28.572, 66.264],
   ["M5", 28.572, 77.064],
@@ -74,7 +68,6 @@ sources.VDD = [
   ["M5", 33.972, 23.064],
   ["M5", 33.972, 33.864],
   ["M5", 33.972, 44.664],
-  ["M5", 33.972, 50.298],
   ["M5", 33.972, 55.464],
   ["M5", 33.972, 66.264],
   ["M5", 33.972, 77.064],
@@ -85,7 +78,6 @@ sources.VDD = [
   ["M5", 39.372, 23.064],
   ["M5", 39.372, 33.864],
   ["M5", 39.372, 44.664],
-  ["M5", 39.372, 50.298],
   ["M5", 39.372, 55.464],
   ["M5", 39.372, 66.264],
   ["M5", 39.372, 77.064],
@@ -96,7 +88,6 @@ sources.VDD = [
   ["M5", 44.772, 23.064],
   ["M5", 44.772, 33.864],
   ["M5", 44.772, 44.664],
-  ["M5", 44.772, 50.298],
   ["M5", 44.772, 55.464],
   ["M5", 44.772, 66.264],
   ["M5", 44.772, 77.064],
@@ -107,7 +98,6 @@ sources.VDD = [
   ["M5", 50.172, 23.064],
   ["M5", 50.172, 33.864],
   ["M5", 50.172, 44.664],
-  ["M5", 50.172, 50.298],
   ["M5", 50.172, 55.464],
   ["M5", 50.172, 66.264],
   ["M5", 50.172, 77.064],
@@ -118,7 +108,6 @@ sources.VDD = [
   ["M5", 55.572, 23.064],
   ["M5", 55.572, 33.864],
   ["M5", 55.572, 44.664],
-  ["M5", 55.572, 50.298],
   ["M5", 55.572, 55.464],
   ["M5", 55.572, 66.264],
   ["M5", 55.572, 77.064],
@@ -131,7 +120,6 @@ sources.VSS = [
   ["M5", 1.380, 22.680],
   ["M5", 1.380, 33.480],
   ["M5", 1.380, 44.280],
-  ["M5", 1.380, 50.682],
   ["M5", 1.380, 55.080],
   ["M5", 1.380, 65.880],
   ["M5", 1.380, 76.680],
@@ -142,7 +130,6 @@ sources.VSS = [
   ["M5", 6.780, 22.680],
   ["M5", 6.780, 33.480],
   ["M5", 6.780, 44.280],
-  ["M5", 6.780, 50.682],
   ["M5", 6.780, 55.080],
   ["M5", 6.780, 65.880],
   ["M5", 6.780, 76.680],
@@ -153,7 +140,6 @@ sources.VSS = [
   ["M5", 12.180, 22.680],
   ["M5", 12.180, 33.480],
   ["M5", 12.180, 44.280],
-  ["M5", 12.180, 50.682],
   ["M5", 12.180, 55.080],
   ["M5", 12.180, 65.880],
   ["M5", 12.180, 76.680],
@@ -164,7 +150,6 @@ sources.VSS = [
   ["M5", 17.580, 22.680],
   ["M5", 17.580, 33.480],
   ["M5", 17.580, 44.280],
-  ["M5", 17.580, 50.682],
   ["M5", 17.580, 55.080],
   ["M5", 17.580, 65.880],
   ["M5", 17.580, 76.680],
@@ -175,7 +160,6 @@ sources.VSS = [
   ["M5", 22.980, 22.680],
   ["M5", 22.980, 33.480],
   ["M5", 22.980, 44.280],
-  ["M5", 22.980, 50.682],
   ["M5", 22.980, 55.080],
   ["M5", 22.980, 65.880],
   ["M5", 22.980, 76.680],
@@ -186,7 +170,6 @@ sources.VSS = [
   ["M5", 28.380, 22.680],
   ["M5", 28.380, 33.480],
   ["M5", 28.380, 44.280],
-  ["M5", 28.380, 50.682],
   ["M5", 28.380, 55.080],
   ["M5", 28.380, 65.880],
   ["M5", 28.380, 76.680],
@@ -197,7 +180,6 @@ sources.VSS = [
   ["M5", 33.780, 22.680],
   ["M5", 33.780, 33.480],
   ["M5", 33.780, 44.280],
-  ["M5", 33.780, 50.682],
   ["M5", 33.780, 55.080],
   ["M5", 33.780, 65.880],
   ["M5", 33.780, 76.680],
@@ -208,7 +190,6 @@ sources.VSS = [
   ["M5", 39.180, 22.680],
   ["M5", 39.180, 33.480],
   ["M5", 39.180, 44.280],
-  ["M5", 39.180, 50.682],
   ["M5", 39.180, 55.080],
   ["M5", 39.180, 65.880],
   ["M5", 39.180, 76.680],
@@ -219,7 +200,6 @@ sources.VSS = [
   ["M5", 44.580, 22.680],
   ["M5", 44.580, 33.480],
   ["M5", 44.580, 44.280],
-  ["M5", 44.580, 50.682],
   ["M5", 44.580, 55.080],
   ["M5", 44.580, 65.880],
   ["M5", 44.580, 76.680],
@@ -230,7 +210,6 @@ sources.VSS = [
   ["M5", 49.980, 22.680],
   ["M5", 49.980, 33.480],
   ["M5", 49.980, 44.280],
-  ["M5", 49.980, 50.682],
   ["M5", 49.980, 55.080],
   ["M5", 49.980, 65.880],
   ["M5", 49.980, 76.680],
@@ -241,7 +220,6 @@ sources.VSS = [
   ["M5", 55.380, 22.680],
   ["M5", 55.380, 33.480],
   ["M5", 55.380, 44.280],
-  ["M5", 55.380, 50.682],
   ["M5", 55.380, 55.080],
   ["M5", 55.380, 65.880],
   ["M5", 55.380, 76.680],
