@@ -149,7 +149,12 @@ First review
        3.59%, still open (``runs/closure.rst``). A trial grid with feed points
        added at the tiles' mid-height regenerated the tile's sources from the
        top's grid script and passed the tile's whole sign-off run with them
-       (``runs/ir_tiles.rst``); it is not in version 1.0.
+       (``runs/ir_tiles.rst``); it is not in version 1.0. The tiles' straps
+       over their middle only, built in the repair stage on the routed
+       layout, passed the tile's sign-off run again with 121 feed points of
+       each net (0.41%) and read 1.156% and 1.275% in sign-off's drop check
+       of a routed trial, but are not in the flow either: the clean run of
+       commit 2925316 left 487 nets open (``runs/ir_tiles.rst``).
 
 Second review
 -------------

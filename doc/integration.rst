@@ -116,12 +116,13 @@ ports, the clocks, the resets and the scan ports are on the west edge. The
 block's supply pins are 52 M9 straps of each net, 1.6 um wide at 10.8 um, over
 its whole height, and every one must be fed. The chip grid above M9 is the
 integrator's budget: the block's static IR drop limit of 2% per rail is counted
-from its own M9 pins, 0.6% for the tile and 1.4% for the top. Sign-off reads
-3.59% on VDD and 3.65% on VSS at commit 008b220, over the block's share, at the
-middle of a tile, where the analysis puts the tile's whole current
-(``runs/closure.rst``). A grid of the tiles' own brings it to 1.16% and 1.28%
-in a study, but is not in version 1.0 (``runs/ir_tiles.rst``): the drop that
-the chip's owner budgets for this block is open.
+from its own M9 pins, 0.6% for the tile and 1.4% for the top. Version 1.0
+read 3.59% on VDD and 3.65% on VSS (commit 008b220), over the block's share,
+at the middle of a tile, where the analysis puts the tile's whole current.
+Straps of the tiles' own over their middle (``doc/plan.rst``, Power grid)
+read 1.156% and 1.275% in sign-off's drop check of a routed trial, within the
+top's 1.4%, but they are not in the flow yet (``runs/ir_tiles.rst``): the
+drop that the chip's owner budgets for this block is open.
 
 The block draws 168.3 mW on the workload at TT (sign-off's power check at
 commit 008b220, with each tile at the 11.46 mW of its own run and the SRAMs at

@@ -963,23 +963,65 @@ connected, and the router's rule check (``drt::check_drc``) on the grid and
 the placed cells, with the signal wires taken off, reports no marker, as it
 does for the earlier grid.
 
+Tiles' straps
+~~~~~~~~~~~~~
+
+The analysis gives a hardened block one node of each net, at the middle of its
+pins, and puts the tile's whole current there, so with the grid above the
+block's worst drop stays the tiles': 25.13 and 25.54 mV (3.59% and 3.65%) in
+the sign-off run of commit 008b220. The grid designed for the tiles below
+gives them straps of their own, a macro grid over each tile in the grid
+script. It passes the drop in the study and in sign-off's checks of routed
+trials, but it is not in the flow: the repair stage that builds it did not
+converge in one clean run (Open items). The grid:
+
+* M6 at the places where the top grid runs it over the tiles, so that the
+  tile's 110 feed points of each net stay, and one more M6 pair astride the
+  tile's mid-height (VDD 0.192 um below it, VSS 0.192 um above), which adds
+  11 feed points of each net;
+* M7 pairs 0.288 um wide every 10.8 um, each VSS strap over a VSS pin of the
+  tile, which take the current from the M6 up to the M8 straps within 5.4 um.
+
+They are kept only over each tile's middle, between its M6 pairs 22.68 and
+76.68 um above its origin. Over the lower and upper 23 um of each tile, where
+the bands' buses run on M6 and M7 (about four fifths of the M6 and M7 wire
+over the tiles lies there in the routed top of commit 008b220), the top
+grid's 0.544 um M7 pairs every 21.6 um stay as they were. Where the tiles'
+pitch of 10.8 um puts one of their M7 straps on one of the top grid's over
+the M6 pair that both land on (over tiles 2 and 4), the tile's strap stops
+0.2 um short of it, and the build stops if two M7 straps of VDD and VSS over
+the tiles come within 0.1 um.
+
+In the trials the layout flow built these straps only on the routed layout,
+at the start of the repair stage, which first routed the signal wires that
+they cross around them and then timed and repaired the layout; the
+placement and every route before that stage were those of the grid above.
+Built over the whole tile, or before placement or routing, the same straps
+changed the global route, and every routing trial ended 55 to 175 ps short
+of setup on the block's longest one-cycle paths after the repair stage (the
+record of the static drop over the tiles).
+
+Over the tiles' middle the M7 straps take 8.1% of the tracks against 6.6%
+before; over their lower and upper parts nothing changes.
+
+Built the same way on a copy of the sign-off database of commit 008b220 and
+analysed as in the grid study, this grid gives a worst drop of 7.99 mV on VDD
+(south band wrap-lane buffers) and 8.92 mV on VSS (tiles). The tile's own
+sign-off run with the 121 feed points of each net passed with 2.88 mV
+(0.41%) of its 0.6%.
+
 Open items
 ~~~~~~~~~~
 
-* The block's worst drop is still the tiles', 3.6% on both nets, because the
-  analysis puts each tile's whole current at one node in the middle of its
-  pins. A grid of the tiles' own closes it in a second study on the sign-off
-  database of commit 008b220: M6 at the top's places over the tiles (so that
-  the 110 feed points stay), one more M6 pair astride the tile's mid-height,
-  and M7 pairs 0.288 um wide every 10.8 um, each VSS strap over a VSS pin, in
-  place of the top's M7 over the tiles. The block's worst drop is then
-  8.09 mV (1.16%) on VDD at the south band and 8.97 mV (1.28%) on VSS at the
-  tiles; the M7 over the tiles takes 8.1% of the tracks against 6.6%. The
-  tile, signed off again with the added feed points, passes. Routed, that
-  grid is clean and sign-off's drop check reads 1.27% and 1.33%, but the block's four longest one-cycle paths come out 40 to
-  55 ps slower and the repair stage does not recover them (-55.0 ps at SS),
-  so version 1.0 keeps the grid above. The record of the static drop over
-  the tiles, with the layout runs, lists the grids and trials.
+* The block's worst drop is still the tiles', 3.6% on both nets, in the
+  flow's grid. With the tiles' straps above, sign-off's drop check read
+  1.157% and 1.275% on the routed trial of commit 8a08b93, and 1.156% and
+  1.275% on a trial whose routed layout also passed sign-off's slack, slew
+  and routing checks; but the repair stage's rounds of commit 2925316 left
+  487 nets open in the clean run, where its third round's route stopped
+  early, so the flow keeps the grid of 008b220. The record of the static
+  drop over the tiles has the trials and the change
+  (``runs/tile_straps.patch``).
 * The north band's worst cells were the bottom rows over tile 1, 2.5 um below
   the band's M6 strap (10.50 mV on VDD, 12.81 on VSS, on the database of
   78d9d69; 7.13 and 7.64 mV in sign-off at 008b220).

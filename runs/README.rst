@@ -163,6 +163,71 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 0
      - 62,328 die
 
+   * - Top, tiles' straps over their middle after placement, trial N on ea409ed (:doc:`ir_tiles`)
+     - top, 4
+     - GDS
+     - -70.9
+     - -1,268
+     - +5.0
+     - 7 tracks at global route
+     - 0
+     - 62,328 die
+   * - Top, as N with the inputs' buffers at their pins, trial P (:doc:`ir_tiles`)
+     - top, 4
+     - repair stage
+     - -174.7
+     - -3,930
+     - +7.7
+     - 10 tracks at global route
+     - 0
+     -
+   * - Top, straps built in the repair stage on 008b220's route, trial Q (:doc:`ir_tiles`)
+     - top, 4
+     - GDS
+     - +4.6
+     - 0
+     - +6.1
+     - 17 tracks at global route
+     - 14 (straps touching)
+     - 62,328 die
+   * - Top, trial Q3, 3bb7e5c: route before the repairs (:doc:`ir_tiles`)
+     - top, 4
+     - GDS
+     - -7.0
+     - -7
+     - +5.8
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
+   * - Top, trial Q4, 5ebeebc: repairs in rounds (:doc:`ir_tiles`)
+     - top, 4
+     - GDS
+     - +5.3
+     - 0
+     - +5.8
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
+
+   * - Top, round 2 of 2925316 from Q3's layout, in a session of its own (:doc:`ir_tiles`)
+     - top, 4
+     - GDS, sign-off's timing, routing and drop checks pass
+     - +1.7
+     - 0
+     - +6.4
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
+   * - Clean run, 2925316: repair stage in three rounds (:doc:`ir_tiles`)
+     - top, 4
+     - repair stage; final stage stopped on 487 open nets
+     - +5.6 (with the nets open)
+     -
+     - +6.7
+     - 17 tracks at global route
+     - 948 markers, 487 nets cleared
+     -
+
    * - Release 1.0, clean make signoff, 92e3f20 (:doc:`release`)
      - both, 4
      - GDS, tile SIGNOFF PASS, top SIGNOFF OPEN

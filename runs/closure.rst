@@ -213,7 +213,7 @@ every 10.8 um over them, brings the block to 1.16% and 1.28% in a study, and
 the tile passes its sign-off again with the added feed points. Routed, it
 leaves the block's four longest one-cycle paths 40 to 55 ps short of setup
 after repair, so version 1.0 keeps the grid of 008b220 and this class stays
-open. The study, ten routing trials and the decision are in
+open. The study, the routing trials of both passes and the decisions are in
 :doc:`ir_tiles`.
 
 Liberty views of the block
@@ -236,8 +236,17 @@ Putting each input's buffer beside its pin after global placement, and
 keeping repair off it, takes that wire out of the view. In the trials it
 displaced the band's cells and the AHB logic along the west edge: with only
 the sample inputs' buffers moved, the repair stage ended 183.5 ps short of
-setup at SS (trial g in :doc:`ir_tiles`). The misses stay listed in
-``signoff/pending``.
+setup at SS (trial g in :doc:`ir_tiles`). Moved after detailed placement
+instead, with every other cell locked where it stood (trial P in
+:doc:`ir_tiles`, 149 inputs' buffers moved and 20 added), the global route
+of the block's crossings changed and the repair stage ended 174.7 ps short.
+Moved last, in the repair stage on the routed layout of 008b220 (trial R,
+commit ea409ed with the tiles' straps as in trial Q: 130 inputs' buffers put
+beside their pins, one buffer added on ``ahb_size[1]``, 375 nets routed
+again), setup ended at -12.9 ps at SS on the west region's ``tone_pol``
+paths, which the moves did not touch, and hold at -62.7 ps at SS and
+-42.3 ps at FF; the Liberty check was not run on it. The misses stay listed
+in ``signoff/pending``.
 
 Sign-off excerpts
 -----------------

@@ -258,3 +258,188 @@ change of trial h is kept as ``runs/tile_grid.patch`` (``git diff`` of its
 flow files and the tile's sources against commit 7ca4b06): the tiles' macro
 grid in ``pdn.tcl``, its build after placement (``tile_straps.tcl``), and the
 tile's sources written from it.
+
+Straps over the tiles' middle only
+----------------------------------
+
+The routed wire over the tiles of 008b220 (``route.def`` of the build at
+that commit, counted in 5 um bands of height) lies mostly over the tiles'
+lower and upper 25 um: of 257 mm of M6 and 181 mm of M7 over the tiles,
+49 mm and 43 mm run over their middle 50 um. Grid N keeps the tiles' grid
+of L only between each tile's M6 pairs 22.68 and 76.68 um above its origin,
+and puts back the top grid's 0.544 um M7 pairs every 21.6 um, with their
+cuts, over the lower and upper parts. pdngen lays a macro grid over the whole
+tile (a negative halo is ignored: the same 413,123 resistors as L), so the
+grid is built twice: once without the tiles' straps, whose M7 over the outer
+parts is kept, and once with them, whose M7 is kept over the middle
+(``flow/rxeq/tile_straps.tcl``). ``check_power_grid`` finds both nets
+connected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid (study on the sign-off database of 008b220)
+     - Tiles, worst VDD / VSS (mV)
+     - Block, worst VDD / VSS (mV)
+   * - L, straps over the whole tile
+     - 4.21 / 8.97
+     - 8.09 / 8.97 (1.16% / 1.28%)
+   * - N, straps over the middle, the top's M7 over the outer parts
+     - 4.54 / 8.92
+     - 7.99 / 8.92 (1.14% / 1.27%)
+
+Three routing trials of grid N, from commit ea409ed with four threads, each in
+a checkout of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Built
+     - Global route WNS, overflow
+     - Detailed route
+     - After the repair stage
+   * - N
+     - after detailed placement, as trial h
+     - -104.3, 7
+     - no violations
+     - -70.9 (``middle_data[166]`` to ``in_data[166]``), hold +5.0
+   * - P
+     - as N, and each input's buffer moved beside its pin after placement
+     - -333.9, 10
+     - no violations
+     - -174.7 (``count[3]`` to ``gat_sel[3]``)
+   * - Q
+     - at the start of the repair stage, on the routed layout of 008b220
+     - as 008b220: -76.9, 17
+     - 14 markers left on M7 by the repair stage's route, where the tiles'
+       straps met the top grid's (fixed below)
+     - +4.6, hold +6.1 at FF
+
+Built before routing, even straps that leave the bands' tracks alone change
+the global route, and the block's one-cycle crossings swing by 70 to 250 ps
+(N, P); in N the global route's worst paths were in the west region, where
+the grid did not change at all. Built on the routed layout (Q), the straps
+leave every route that does not cross them as it was: the repair stage's
+router moved the wires over the tiles' middle that they cross, from 2,887
+markers (with the repaired cells' nets) to 14, and timing ended where
+008b220's did. Sign-off's drop check of trial Q
+(``signoff run signoff/rxeq.toml --only ir``, with the tile's power from its
+own run):
+
+::
+
+   drop/VDD  pass  1.157 % (at most 1.4), 8.1 mV at wrap_lane17_0 (560.25, 1.35)
+   drop/VSS  pass  1.2747 % (at most 1.4), 8.92 mV at g_tile[3].u_tile (292.332, 52.65)
+
+The tile's whole sign-off run with the 121 feed points of each net (the
+tile of 008b220 unchanged) passed, with 2.879 mV (0.41%) of drop.
+
+Grid N, built as in Q, became the flow's grid in commit 8a08b93 (and left
+it again, below). Three faults of that first version showed in the repair
+stage of trials Q to Q3, and were fixed:
+
+* Over tiles 2 and 4 the tiles' 10.8 um pitch puts a strap of one net on a
+  top-grid strap of the other, where both land on the M6 pair that bounds the
+  middle. The router left 10 shorts and 4 spacing markers on M7 there
+  (``Violations left: 10 Short on M7, 4 Metal Spacing on M7``, at
+  x = 221.6 um and y = 24.70 um and the like). Since commit ead6a37 such a
+  strap of the middle stops 0.2 um short of the outer one, and the stage
+  stops if two M7 straps of VDD and VSS over the tiles come within 0.1 um.
+  With the middle left uncut, that check found the same 10 pairs on the
+  study database; with the cut, none, and the study's drop is unchanged
+  (7.99 and 8.92 mV).
+* With the straps built at the start of the repair stage, its repairs timed
+  the routes from before them, and the route after the repairs moved the
+  wires that cross them. In trial Q2 (commit ead6a37) the router ended with
+  no violations, but the gather select ``count[4]`` to ``gat_sel[3]`` was
+  3.7 ps short of setup at SS. Since commit 3bb7e5c the stage routes those
+  wires first, then times, repairs and routes the repaired cells' nets.
+* One round of repairs still timed the wires from before its own route. In
+  trial Q3 (commit 3bb7e5c) the repairs left the crossing
+  ``u_ahb/cross_addr[4]`` to ``u_cfg/cross_rdata[18]`` at -1.3 ps on their
+  own estimate, and the route after them left it at -7.0 ps at SS. Since
+  commit 5ebeebc the stage extracts after each round's route and repairs
+  again while setup at SS or hold at FF is missed, up to three rounds. In
+  trial Q4 (that commit) the second round resized 10 cells, routed 58 nets
+  again and ended at +5.3 ps of setup at SS and +5.8 ps of hold at FF, with
+  no violations left by the router.
+* Sign-off's timing checks of trial Q4 (``--only timing,routing,ir``) passed
+  slack, routing and the drop, but not the slew: ``u_inport/_0827_/A`` at
+  487.5 ps and ``load_slew80652/Y`` at 359.5 ps at SS, against 320 ps. The
+  second round's slew repair had split a net with a buffer that the route
+  then reached by a detour in the south band. Since commit 35aec66 a round
+  ends the stage only with no pin over its slew or load limit, and after the
+  first round the slew repair sizes up the buffer or inverter that drives a
+  slow pin instead of adding buffers. Run from the first round's layout
+  (trial Q3's), that version still left ``rebuffer70487/A`` at 325.4 ps
+  after its third round: each round's route moved other wires of the south
+  band, 146 to 154 um of wire for 45 um between the cells. Since commit
+  2925316 the rounds size up every driver of a pin over 288 ps, a tenth
+  inside the limit, in up to four rounds; from the same layout the second
+  round sized 7 drivers, routed 84 nets again and ended at +1.2 ps of setup
+  at SS and +6.5 ps of hold at FF, with no pin over its slew or load limit.
+
+Trials Q2, Q3 and Q4 ran the repair stage alone on the routed layout of
+008b220, in checkouts of their own with four threads. Three variants of
+Q3's single round were tried first: without ``-skip_last_gasp`` the setup
+repair made the same 186 resizes as Q3 and the stage ended at the same
+-7.0 ps; with buffering allowed it made the same 186 resizes again, and with
+a 10 ps setup margin its own estimate ended at -3.8 ps (both stopped before
+their route).
+
+
+Sign-off's checks of the second round's layout of the same trial (commit
+2925316's rounds, from trial Q3's layout, one round a session), with
+``signoff run signoff/rxeq.toml --only timing,routing,ir``: slack passes at
+every corner and mode (setup +1.7 ps at SS on ``cross_addr[2]`` to
+``cross_rdata[18]``, hold +6.4 ps at FF), no pin over its slew or load limit
+(worst 306.5 ps at SS), the router's checker finds nothing, and the drop is
+1.1564% on VDD and 1.2747% on VSS. Its other checks (DRC, LVS, gate-level
+runs, power) were not run.
+
+The clean run
+-------------
+
+``make signoff`` from a clean clone with an empty build (four threads)
+rebuilt both levels at commit 8a08b93; the tile's half passed (SIGNOFF PASS,
+28 checks, the checks, scan shift and reset from X), and the top's repair
+stage was run again at each of the commits above as they came. At commit
+2925316 the tile's half passed again (``make signoff-tile``), and the top's
+repair stage, in one session, ran three rounds:
+
+::
+
+   eco: round 1 ends with setup -7.0 ps at SS, hold 5.8 ps at FF, 2 pins over their slew limit, 0 over their load limit
+   eco: round 2 ends with setup 5.3 ps at SS, hold 6.5 ps at FF, 1 pins over their slew limit, 0 over their load limit
+   Violations left: 112 Cut Spacing on V6, 108 Lef58EolKeepOut on M6, 95 Short on M7, 90 Lef58EolKeepOut on M2, ...
+   route: 487 nets with violations left after pass 0
+   eco: round 3 ends with setup 5.6 ps at SS, hold 6.7 ps at FF, 0 pins over their slew limit, 0 over their load limit
+
+The second round in the same session did not repeat the trial's second round
+(which ran in a session of its own on the saved layout): it ended with one
+pin over its slew limit. The third round changed 15 nets, but its route
+started from 1,552 markers and stopped after seven iterations at 948. The
+likeliest cause is the router's time limit of 2,400 s
+(``-droute_time_limit``), spent by the rounds before it in the same session;
+this was not confirmed. The flow's route-again script then cleared the wires
+of the 487 nets named in the router's report and, finding more than 100,
+stopped without routing them, so the round's timing (+5.6 ps) was taken on
+a layout with 487 open nets, and the final stage stopped on them
+(``RCX-0577: 487 faults of the layout``). The route-again script clears the
+wires before it counts them; that fault is in version 1.0's script too, and
+its release run did not reach it (its routes ended with no violations).
+
+Decision, second pass
+---------------------
+
+The flow keeps the grid of 008b220 and one round of repairs, the files of
+commit ea409ed, whose clean build is release 1.0's layout byte for byte; the
+static drop stays open in ``signoff/pending``. The straps over the tiles'
+middle and the repair rounds, commits 8a08b93 to 2925316, are kept as
+``runs/tile_straps.patch`` (``git diff`` of the flow files and the tile's
+sources from ea409ed to 2925316). Next steps, not yet run: count the
+route-again script's nets before clearing them and fail the stage with
+violations left; give each round's route its own time, or run each round in
+a session of its own as in the trial that passed; then one clean
+``make signoff``.

@@ -17,10 +17,12 @@ from a clean checkout of the release commit rebuilt and judged them
 (`runs/release.rst`). The tile is signed off (SIGNOFF PASS). The top ends in
 SIGNOFF OPEN: setup, hold, port skew, slew, DRC, LVS, the gate-level runs and
 every other check pass, and the static IR drop (3.59% VDD, 3.65% VSS against
-the top's 1.4%) stays open, listed in `signoff/pending` with its cause. A grid
-of the tiles' own passes the drop (1.27% and 1.33% in sign-off's check of a
-routed trial) but leaves the block's longest paths 55 ps short of setup, so
-1.0 keeps the earlier grid (`runs/ir_tiles.rst`). The project's own checks
+the top's 1.4%) stays open, listed in `signoff/pending` with its cause.
+Straps of the tiles' own over their middle, built in the repair stage on the
+routed layout, pass the drop (1.156% and 1.275%) together with sign-off's
+slack, slew and routing checks on a routed trial, but the repair stage's
+rounds left 487 nets open in the clean run that followed, so the flow keeps
+the earlier grid (`runs/ir_tiles.rst`, `runs/tile_straps.patch`). The project's own checks
 pass but the Liberty check of the block's views, which misses its 10 ps limit
 on 13 sample inputs and `ahb_size[1]`. After RTL freeze the gather was split
 in two halves on the sign-off setup report; the outlines are derived in the
