@@ -154,7 +154,7 @@ First review
        layout, passed the tile's sign-off run again with 121 feed points of
        each net (0.41%) and read 1.156% and 1.275% in sign-off's drop check
        of a routed trial, but are not in the flow either: the clean run of
-       commit 2925316 left 487 nets open (``runs/ir_tiles.rst``).
+       commit 2925316 left 487 nets open (Static IR drop over the tiles).
 
 Second review
 -------------
