@@ -47,11 +47,19 @@ ROUTED_DEF := $(if $(ECO_TCL),$(BUILD)/eco.def,$(BUILD)/route.def)
 $(BUILD)/eco.sha: FORCE $(BUILD)/route.def
 	$(call stamp,$(BUILD)/route.def $(LAYOUT) $(ECO_TCL))
 
+# Round 0 and up to four repair rounds, each in a session of its own, until one writes that it is the last
+ECO_ROUNDS := 0 1 2 3 4
+
 $(BUILD)/eco.def: $(BUILD)/eco.sha
 	@echo "eco: $(LEVEL)"
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/logs/eco.log 2>&1 \
-	  || { tail -30 $(BUILD)/logs/eco.log; exit 1; }
-	@grep -hE "^(eco|routed):" $(BUILD)/logs/eco.log || true
+	@rm -f $(ORFS_RESULTS)/5_4_eco.done
+	@for round in $(ECO_ROUNDS); do \
+	  ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	    > $(BUILD)/logs/eco_$$round.log 2>&1 || { tail -30 $(BUILD)/logs/eco_$$round.log; exit 1; }; \
+	  grep -hE "^(eco|routed|route):" $(BUILD)/logs/eco_$$round.log; \
+	  if [ -e $(ORFS_RESULTS)/5_4_eco.done ]; then break; fi; \
+	done
+	@test -e $(ORFS_RESULTS)/5_4_eco.done || { echo "eco: no round wrote the stage's result"; exit 1; }
 	@LAYOUT_DB=$(ORFS_RESULTS)/5_2_route.odb LAYOUT_DEF=$@ $(call layout_script,scripts/write_def.tcl,$(BUILD)/logs/eco_def.log)
 
 eco: $(BUILD)/eco.def
@@ -106,7 +114,7 @@ $(BLOCK_VIEWS)/$(LEVEL)_%.lib: $(BUILD)/final/$(LEVEL).def scripts/block_views.t
 views: $(BLOCK_VIEWS)/$(LEVEL).lef $(foreach corner,slow typical fast,$(BLOCK_VIEWS)/$(LEVEL)_$(corner).lib)
 
 # IR feed points of the tile, where the top's M6 straps cross its M5 straps
-signoff/rxeq_tile_power.toml: build/rxeq_tile/final/rxeq_tile.def scripts/tile_power_sources.py flow/rxeq/pdn.tcl flow/rxeq/sizes.tcl
-	@python3 scripts/tile_power_sources.py $< --grid flow/rxeq/pdn.tcl --sizes flow/rxeq/sizes.tcl -o $@
+signoff/rxeq_tile_power.toml: build/rxeq_tile/final/rxeq_tile.def scripts/tile_power_sources.py flow/rxeq/pdn.tcl
+	@python3 scripts/tile_power_sources.py $< --grid flow/rxeq/pdn.tcl -o $@
 
 power-sources: signoff/rxeq_tile_power.toml

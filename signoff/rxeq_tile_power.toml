@@ -8,6 +8,7 @@ sources.VDD = [
   ["M5", 1.572, 23.064],
   ["M5", 1.572, 33.864],
   ["M5", 1.572, 44.664],
+  ["M5", 1.572, 50.298],
   ["M5", 1.572, 55.464],
   ["M5", 1.572, 66.264],
   ["M5", 1.572, 77.064],
@@ -18,6 +19,7 @@ sources.VDD = [
   ["M5", 6.972, 23.064],
   ["M5", 6.972, 33.864],
   ["M5", 6.972, 44.664],
+  ["M5", 6.972, 50.298],
   ["M5", 6.972, 55.464],
   ["M5", 6.972, 66.264],
   ["M5", 6.972, 77.064],
@@ -28,6 +30,7 @@ sources.VDD = [
   ["M5", 12.372, 23.064],
   ["M5", 12.372, 33.864],
   ["M5", 12.372, 44.664],
+  ["M5", 12.372, 50.298],
   ["M5", 12.372, 55.464],
   ["M5", 12.372, 66.264],
   ["M5", 12.372, 77.064],
@@ -38,6 +41,7 @@ sources.VDD = [
   ["M5", 17.772, 23.064],
   ["M5", 17.772, 33.864],
   ["M5", 17.772, 44.664],
+  ["M5", 17.772, 50.298],
   ["M5", 17.772, 55.464],
   ["M5", 17.772, 66.264],
   ["M5", 17.772, 77.064],
@@ -48,6 +52,7 @@ sources.VDD = [
   ["M5", 23.172, 23.064],
   ["M5", 23.172, 33.864],
   ["M5", 23.172, 44.664],
+  ["M5", 23.172, 50.298],
   ["M5", 23.172, 55.464],
   ["M5", 23.172, 66.264],
   ["M5", 23.172, 77.064],
@@ -58,6 +63,7 @@ sources.VDD = [
   ["M5", 28.572, 23.064],
   ["M5", 28.572, 33.864],
   ["M5", 28.572, 44.664],
+  ["M5", 28.572, 50.298],
   ["M5", 28.572, 55.464],
   ["M5", 28.572, 66.264],
   ["M5", 28.572, 77.064],
@@ -68,6 +74,7 @@ sources.VDD = [
   ["M5", 33.972, 23.064],
   ["M5", 33.972, 33.864],
   ["M5", 33.972, 44.664],
+  ["M5", 33.972, 50.298],
   ["M5", 33.972, 55.464],
   ["M5", 33.972, 66.264],
   ["M5", 33.972, 77.064],
@@ -78,6 +85,7 @@ sources.VDD = [
   ["M5", 39.372, 23.064],
   ["M5", 39.372, 33.864],
   ["M5", 39.372, 44.664],
+  ["M5", 39.372, 50.298],
   ["M5", 39.372, 55.464],
   ["M5", 39.372, 66.264],
   ["M5", 39.372, 77.064],
@@ -88,6 +96,7 @@ sources.VDD = [
   ["M5", 44.772, 23.064],
   ["M5", 44.772, 33.864],
   ["M5", 44.772, 44.664],
+  ["M5", 44.772, 50.298],
   ["M5", 44.772, 55.464],
   ["M5", 44.772, 66.264],
   ["M5", 44.772, 77.064],
@@ -98,6 +107,7 @@ sources.VDD = [
   ["M5", 50.172, 23.064],
   ["M5", 50.172, 33.864],
   ["M5", 50.172, 44.664],
+  ["M5", 50.172, 50.298],
   ["M5", 50.172, 55.464],
   ["M5", 50.172, 66.264],
   ["M5", 50.172, 77.064],
@@ -108,6 +118,7 @@ sources.VDD = [
   ["M5", 55.572, 23.064],
   ["M5", 55.572, 33.864],
   ["M5", 55.572, 44.664],
+  ["M5", 55.572, 50.298],
   ["M5", 55.572, 55.464],
   ["M5", 55.572, 66.264],
   ["M5", 55.572, 77.064],
@@ -120,6 +131,7 @@ sources.VSS = [
   ["M5", 1.380, 22.680],
   ["M5", 1.380, 33.480],
   ["M5", 1.380, 44.280],
+  ["M5", 1.380, 50.682],
   ["M5", 1.380, 55.080],
   ["M5", 1.380, 65.880],
   ["M5", 1.380, 76.680],
@@ -130,6 +142,7 @@ sources.VSS = [
   ["M5", 6.780, 22.680],
   ["M5", 6.780, 33.480],
   ["M5", 6.780, 44.280],
+  ["M5", 6.780, 50.682],
   ["M5", 6.780, 55.080],
   ["M5", 6.780, 65.880],
   ["M5", 6.780, 76.680],
@@ -140,6 +153,7 @@ sources.VSS = [
   ["M5", 12.180, 22.680],
   ["M5", 12.180, 33.480],
   ["M5", 12.180, 44.280],
+  ["M5", 12.180, 50.682],
   ["M5", 12.180, 55.080],
   ["M5", 12.180, 65.880],
   ["M5", 12.180, 76.680],
@@ -150,6 +164,7 @@ sources.VSS = [
   ["M5", 17.580, 22.680],
   ["M5", 17.580, 33.480],
   ["M5", 17.580, 44.280],
+  ["M5", 17.580, 50.682],
   ["M5", 17.580, 55.080],
   ["M5", 17.580, 65.880],
   ["M5", 17.580, 76.680],
@@ -160,6 +175,7 @@ sources.VSS = [
   ["M5", 22.980, 22.680],
   ["M5", 22.980, 33.480],
   ["M5", 22.980, 44.280],
+  ["M5", 22.980, 50.682],
   ["M5", 22.980, 55.080],
   ["M5", 22.980, 65.880],
   ["M5", 22.980, 76.680],
@@ -170,6 +186,7 @@ sources.VSS = [
   ["M5", 28.380, 22.680],
   ["M5", 28.380, 33.480],
   ["M5", 28.380, 44.280],
+  ["M5", 28.380, 50.682],
   ["M5", 28.380, 55.080],
   ["M5", 28.380, 65.880],
   ["M5", 28.380, 76.680],
@@ -180,6 +197,7 @@ sources.VSS = [
   ["M5", 33.780, 22.680],
   ["M5", 33.780, 33.480],
   ["M5", 33.780, 44.280],
+  ["M5", 33.780, 50.682],
   ["M5", 33.780, 55.080],
   ["M5", 33.780, 65.880],
   ["M5", 33.780, 76.680],
@@ -190,6 +208,7 @@ sources.VSS = [
   ["M5", 39.180, 22.680],
   ["M5", 39.180, 33.480],
   ["M5", 39.180, 44.280],
+  ["M5", 39.180, 50.682],
   ["M5", 39.180, 55.080],
   ["M5", 39.180, 65.880],
   ["M5", 39.180, 76.680],
@@ -200,6 +219,7 @@ sources.VSS = [
   ["M5", 44.580, 22.680],
   ["M5", 44.580, 33.480],
   ["M5", 44.580, 44.280],
+  ["M5", 44.580, 50.682],
   ["M5", 44.580, 55.080],
   ["M5", 44.580, 65.880],
   ["M5", 44.580, 76.680],
@@ -210,6 +230,7 @@ sources.VSS = [
   ["M5", 49.980, 22.680],
   ["M5", 49.980, 33.480],
   ["M5", 49.980, 44.280],
+  ["M5", 49.980, 50.682],
   ["M5", 49.980, 55.080],
   ["M5", 49.980, 65.880],
   ["M5", 49.980, 76.680],
@@ -220,6 +241,7 @@ sources.VSS = [
   ["M5", 55.380, 22.680],
   ["M5", 55.380, 33.480],
   ["M5", 55.380, 44.280],
+  ["M5", 55.380, 50.682],
   ["M5", 55.380, 55.080],
   ["M5", 55.380, 65.880],
   ["M5", 55.380, 76.680],

@@ -1,12 +1,20 @@
-# Routed top repairs
+# Routed top repairs, one round in each session
 
+# Round 0 builds the tiles' straps and routes the wires that they cross; rounds 1 to 4 repair, each on the
+# layout of the round before, and the first that meets setup, hold, slew and load limits, or the fourth,
+# writes the stage's result. Each round runs in a session of its own, since the router's time limit counts
+# from its first call in a session: in one session the third round's route got no time, stopped after seven
+# iterations with 948 violations, and 487 nets were left open.
+set round $::env(ECO_ROUND)
+set last_round 4
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design [expr {$round == 0 ? "5_2_route_drt.odb" : "5_4_eco_[expr {$round - 1}].odb"}] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # Bar the cells that synthesis barred, since this stage's own script sets no list. Without it the repairs
 # here took 38 of the platform's xp and x1p cells, and one INVxp67 drove its wire with 365 ps edges.
 set_dont_use $::env(DONT_USE_CELLS)
+
 source [file join [file dirname [info script]] report_stage.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source $::env(PRE_FINAL_REPORT_TCL)
@@ -72,6 +80,61 @@ namespace eval eco {
     return $nets
   }
 
+  # Size up the buffer or inverter that drives each pin within a tenth of the 320 ps slew limit or over it, to
+  # the smallest drive of at least twice its own, and return the pins whose driver is neither. The limit is
+  # lowered for the count alone; the library's stays the tighter one after it is raised again.
+  proc size_slow_drivers {} {
+    variable block
+    set_max_transition 288 [current_design]
+    with_output_to_variable report { report_check_types -max_slew -violators -digits 1 }
+    set_max_transition 1000 [current_design]
+    set drivers {}
+    set left {}
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      set driver {}
+      if {[llength $pin] == 1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $driver] != 1} {
+        lappend left $name
+        continue
+      }
+      lappend drivers [get_full_name [get_property $driver instance]]
+    }
+    set sized 0
+    foreach name [lsort -unique $drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_([LR])$} $master -> kind drive fast vt]} {
+        lappend left $name
+        continue
+      }
+      set sizes [expr {$kind eq "BUF" ? {2 3 4 5 6f 8 10 12 12f 16f 24} : {1 2 3 4 5 6 8 11 13}}]
+      set new ""
+      foreach size $sizes {
+        if {[string trimright $size f] >= 2 * $drive} {
+          set candidate ${kind}x${size}_ASAP7_75t_$vt
+          if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+            set new $candidate
+            break
+          }
+        }
+      }
+      if {$new eq ""} {
+        lappend left $name
+        continue
+      }
+      replace_cell $inst $new
+      incr sized
+    }
+    puts "eco: $sized drivers of pins over their slew limit sized up"
+    return $left
+  }
+
   # Clock buffers whose register clock pins see an edge slower than the aim at SS
   proc slow_leaves {aim} {
     set leaves {}
@@ -88,9 +151,6 @@ namespace eval eco {
   }
 }
 
-# Time the routed layout on its extracted wires
-extract_routed 5_4_eco_routed
-
 # Take the constraints as sign-off reads them, once the extracted wires are read, so that the port budgets
 # count from the mean clock arrival at the port registers as sign-off finds it. Read before the wires, the
 # mean came from unloaded clock nets, and the soft-value outputs read 34 ps short where sign-off found them met.
@@ -99,72 +159,116 @@ proc signoff_constraints {} {
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
 }
-signoff_constraints
-stage::report routed
-set before [eco::snapshot]
-global_route -start_incremental
 
-# Size up the clock buffers whose leaves are slow at SS. Sign-off allows 60 ps at TT, about 77 ps at SS on
-# these wires, and the tree builder's estimate left some leaves over it once routed.
-set clock_slew 70
-set leaves [eco::slow_leaves $clock_slew]
-foreach name $leaves {
-  set inst [$eco::block findInst $name]
-  if {[[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} {
-    replace_cell $inst BUFx16f_ASAP7_75t_L
-  }
-}
-puts "eco: [llength $leaves] clock buffers over $clock_slew ps at SS"
-
-# Repair the edges that sign-off's extraction finds over the limit. The placement's estimate put long
-# wires in the bands under it.
-repair_design -slew_margin 5
-
-# Repair setup by threshold voltage and size, with the sized cells placed again beside their old places,
-# and hold with every other cell left where it stands. Left free, the repair moved cells along late paths
-# and changed the clock tree. With the bands' buses split between the north and the south band, the
-# router takes the changed cells' nets back in a few minutes.
-set steady {-skip_cell_moves -skip_placing_again}
-
-# Hold the crossings to mode shift's 300 ps of setup uncertainty, under which their one-period bound is
-# tighter than in mode func
-set_clock_uncertainty -setup 300 -from [get_clocks clk] -to [get_clocks hclk]
-set_clock_uncertainty -setup 300 -from [get_clocks hclk] -to [get_clocks clk]
-repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -skip_cell_moves
-
-# Repair hold 5 ps past the edge, which covers what is left between this timer and sign-off's on the inputs
-repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 2 {*}$steady
-
-# Legalize only the new and changed cells, with every other cell locked where it stands
-set locked {}
-foreach inst [$eco::block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
-      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Clear the wires of every net whose cells changed, then route them again
-set changed [eco::touched_nets $before]
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] nets routed again"
-global_route -end_incremental
 set all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$::env(DETAILED_ROUTE_ARGS)]
-detailed_route {*}$all_args
-source [file join [file dirname [info script]] post_drt.tcl]
+if {$round == 0} {
+  # The tiles' own straps over their middle (pdn.tcl), built on the routed layout so that the placement and
+  # the routes before this stage stay those of the top grid alone. Route the signal wires that they cross
+  # around them first, so that the repairs time their final routes. Repaired before this route, the wires
+  # moved around the straps left the gather select 3.7 ps short of setup at SS in a trial.
+  source [file join [file dirname [info script]] tile_straps.tcl]
+  detailed_route {*}$all_args
+  source [file join [file dirname [info script]] post_drt.tcl]
+} else {
+  # Time the round before's layout on the wires that it extracted
+  read_extracted 5_4_eco_[expr {$round - 1}]
+  signoff_constraints
+  if {$round == 1} {
+    stage::report routed
+  }
+
+  # Each round is timed on the extracted wires of the route that the one before left, since the route after
+  # a round's repairs moves some wires that it did not time. That left a crossing 7.0 ps short of setup at
+  # SS after one round in a trial; after the second, setup and hold were met but a buffer that the round's
+  # slew repair had added drove its wire with 360 ps edges at SS, and its load saw 488 ps.
+  set before [eco::snapshot]
+  global_route -start_incremental
+
+  # Size up the clock buffers whose leaves are slow at SS. Sign-off allows 60 ps at TT, about 77 ps at SS on
+  # these wires, and the tree builder's estimate left some leaves over it once routed.
+  set clock_slew 70
+  set leaves [eco::slow_leaves $clock_slew]
+  foreach name $leaves {
+    set inst [$eco::block findInst $name]
+    if {[[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} {
+      replace_cell $inst BUFx16f_ASAP7_75t_L
+    }
+  }
+  puts "eco: [llength $leaves] clock buffers over $clock_slew ps at SS"
+
+  # Repair the edges that sign-off's extraction finds over the limit. The placement's estimate put long
+  # wires in the bands under it. After the first round, size up the drivers of the pins over it or near it
+  # instead: the buffers that the second round's repair added on the routed layout stood where the route
+  # did not reach them, and their wires came out slower than the ones they split. Sized only at the
+  # violators, the third round still left one pin at 325 ps, since each round's route moves other wires.
+  if {$round == 1 || [llength [eco::size_slow_drivers]]} {
+    repair_design -slew_margin 5
+  }
+
+  # Repair setup by threshold voltage and size, with the sized cells placed again beside their old places,
+  # and hold with every other cell left where it stands. Left free, the repair moved cells along late paths
+  # and changed the clock tree. With the bands' buses split between the north and the south band, the
+  # router takes the changed cells' nets back in a few minutes.
+  set steady {-skip_cell_moves -skip_placing_again}
+
+  # Hold the crossings to mode shift's 300 ps of setup uncertainty, under which their one-period bound is
+  # tighter than in mode func
+  set_clock_uncertainty -setup 300 -from [get_clocks clk] -to [get_clocks hclk]
+  set_clock_uncertainty -setup 300 -from [get_clocks hclk] -to [get_clocks clk]
+  repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -skip_cell_moves
+
+  # Repair hold 5 ps past the edge, which covers what is left between this timer and sign-off's on the inputs
+  repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 2 {*}$steady
+
+  # Legalize only the new and changed cells, with every other cell locked where it stands
+  set locked {}
+  foreach inst [$eco::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+        && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Clear the wires of every net whose cells changed, then route them again
+  set changed [eco::touched_nets $before]
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$all_args
+  source [file join [file dirname [info script]] post_drt.tcl]
+}
+
+# Stop where the router left violations, which sign-off would find as shorts or opens
+if {$route_left} {
+  error "eco: round $round left $route_left routing violations"
+}
 
 # Time the result on its extracted wires
-extract_routed 5_4_eco
+extract_routed 5_4_eco_$round
 signoff_constraints
-stage::report eco
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+if {$round > 0} {
+  set setup [worst_slack -max -scene slow]
+  set hold [worst_slack -min -scene fast]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts [format "eco: round %d ends with setup %.1f ps at SS, hold %.1f ps at FF, %d pins over their slew limit,\
+    %d over their load limit" $round $setup $hold $slews $loads]
+  if {($setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0) || $round == $last_round} {
+    stage::report eco
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+    set done [open $::env(RESULTS_DIR)/5_4_eco.done w]
+    puts $done $round
+    close $done
+  }
+}

@@ -14,3 +14,14 @@ proc extract_routed {name} {
     read_spef -corner $corner $spef
   }
 }
+
+# Read the wires that a session before extracted, into both corners
+proc read_extracted {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  if {![file exists $spef]} {
+    error "extract: no $spef"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}

@@ -52,8 +52,32 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Tiles, reached by the M6 straps on their M5 power pins
+# Tiles, fed on their M5 power pins by the top grid's M6 and, over their middle, by a grid of their own. Its
+# offsets count from each tile's origin to the centre of a strap.
+# - M6 at the places where the top grid runs it over the tiles: the tile is signed off with its sources at
+#   these crossings with its M5 pins.
+# - One more M6 pair at the tile's mid-height, astride the middle: VDD 0.192 um below it, VSS 0.192 um above.
+#   The IR analysis puts a tile's whole current at the middle of its pins, and without this pair it counted
+#   15 mV along them.
+# - M7 every 10.8 um, a 0.288 um VSS strap over every second VSS pin and a VDD strap beside it, which take the
+#   current from the M6 up to the M8 straps. At 0.544 um they routed no more over tiles 0 and 1 in a trial.
+# The tiles' straps are built only on the routed layout (TILE_STRAPS, tile_straps.tcl at the start of the
+# repair stage), and only over each tile's middle, between its M6 pairs 22.68 and 76.68 um above its origin;
+# over the lower and upper parts the top grid's M7 stays. Built over the whole tile before placement or
+# routing, they took the tracks of the bands' buses over the tiles' lower and upper parts, and every trial
+# lost 40 to 180 ps of setup on the block's longest paths. Until then the tiles take only the top grid's M6
+# and M7.
+# pdngen leaves out every strap of the other net in a macro grid once one strap names its net (-nets), so the
+# pairs are placed by -starts_with.
 define_pdn_grid -name tile -macro -cells rxeq_tile -voltage_domains CORE -halo {0 0 0 0}
+if {[info exists ::env(TILE_STRAPS)] && $::env(TILE_STRAPS)} {
+  add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.08 -starts_with GROUND
+  add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 100 -offset 50.298 -starts_with POWER \
+    -number_of_straps 1
+  add_pdn_stripe -grid tile -layer M7 -width 0.288 -spacing 0.128 -pitch 10.8 -offset 6.78 -starts_with GROUND
+  add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid tile -layers {M7 M8}
+}
 add_pdn_connect -grid tile -layers {M5 M6}
 
 # SRAMs, strapped over their whole outline: M5 across every M4 supply pin at 1.08 um, M6 at 2.16 um.
