@@ -1,10 +1,10 @@
 # Routed top repairs, one round in each session
 
 # Round 0 builds the tiles' straps and routes the wires that they cross; rounds 1 to 4 repair, each on the
-# layout of the round before, and the first that meets setup, hold, slew and load limits, or the fourth,
-# writes the stage's result. Each round runs in a session of its own, since the router's time limit counts
-# from its first call in a session: in one session the third round's route got no time, stopped after seven
-# iterations with 948 violations, and 487 nets were left open.
+# layout of the round before, and the first that meets setup, hold, slew and load limits with no routing
+# violation left, or the fourth, writes the stage's result. Each round runs in a session of its own, since
+# the router's time limit counts from its first call in a session: in one session the third round's route
+# got no time, stopped after seven iterations with 948 violations, and 487 nets were left open.
 set round $::env(ECO_ROUND)
 set last_round 4
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -248,9 +248,14 @@ if {$round == 0} {
   source [file join [file dirname [info script]] post_drt.tcl]
 }
 
-# Stop where the router left violations, which sign-off would find as shorts or opens
+# Violations that a round's route leaves go to the next round, whose route goes on from them; the last
+# round stops with an error where any are left, since sign-off would find them as shorts or opens. In a
+# trial the first round's route left one short on M7 at tile 0's lower edge, over the south band.
 if {$route_left} {
-  error "eco: round $round left $route_left routing violations"
+  if {$round == $last_round} {
+    error "eco: round $round left $route_left routing violations"
+  }
+  puts "eco: round $round leaves $route_left routing violations to the next round"
 }
 
 # Time the result on its extracted wires
@@ -264,7 +269,7 @@ if {$round > 0} {
   set loads [sta::max_capacitance_violation_count]
   puts [format "eco: round %d ends with setup %.1f ps at SS, hold %.1f ps at FF, %d pins over their slew limit,\
     %d over their load limit" $round $setup $hold $slews $loads]
-  if {($setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0) || $round == $last_round} {
+  if {($setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && !$route_left) || $round == $last_round} {
     stage::report eco
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
     set done [open $::env(RESULTS_DIR)/5_4_eco.done w]
