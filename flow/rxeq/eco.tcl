@@ -197,11 +197,14 @@ if {$round == 0} {
   puts "eco: [llength $leaves] clock buffers over $clock_slew ps at SS"
 
   # Repair the edges that sign-off's extraction finds over the limit. The placement's estimate put long
-  # wires in the bands under it. After the first round, size up the drivers of the pins over it or near it
-  # instead: the buffers that the second round's repair added on the routed layout stood where the route
-  # did not reach them, and their wires came out slower than the ones they split. Sized only at the
-  # violators, the third round still left one pin at 325 ps, since each round's route moves other wires.
-  if {$round == 1 || [llength [eco::size_slow_drivers]]} {
+  # wires in the bands under it. Size up the drivers of the pins over it or near it first, and buffer only
+  # where a pin's driver is no buffer or inverter or can grow no further: the buffers that a second round's
+  # repair added on the routed layout stood where the route did not reach them, and their wires came out
+  # slower than the ones they split; one that the first round added in the south band under tile 0, on a
+  # 94 um wire to the input port unit, left that band's route with a short on M7 in every round after it.
+  # Sized only at the violators, a third round still left one pin at 325 ps, since each round's route
+  # moves other wires.
+  if {[llength [eco::size_slow_drivers]]} {
     repair_design -slew_margin 5
   }
 
