@@ -43,8 +43,9 @@ namespace eval eco {
   }
 
   # Signal nets that lost or gained a pin since a snapshot, every net of a cell that was added, removed,
-  # sized or moved included
-  proc touched_nets {before} {
+  # sized or moved included; with keep_resized, a cell sized in place keeps its nets' wires, which the
+  # route then joins to the new cell's pins
+  proc touched_nets {before {keep_resized 0}} {
     variable block
     set after [snapshot]
     set names {}
@@ -54,7 +55,8 @@ namespace eval eco {
         continue
       }
       set old [dict get $before $name]
-      if {[footprint [lindex $old 0]] ne [footprint [lindex $state 0]] || [lindex $old 1] ne [lindex $state 1]} {
+      set resized [expr {[footprint [lindex $old 0]] ne [footprint [lindex $state 0]]}]
+      if {($resized && !$keep_resized) || [lindex $old 1] ne [lindex $state 1]} {
         lappend names {*}[dict values [lindex $old 2]] {*}[dict values [lindex $state 2]]
         continue
       }
@@ -238,8 +240,11 @@ if {$round == 0} {
   }
   check_placement -verbose
 
-  # Clear the wires of every net whose cells changed, then route them again
-  set changed [eco::touched_nets $before]
+  # Clear the wires of every net whose cells changed, then route them again. After the first round, a cell
+  # sized in place keeps its nets' wires: routed again from fresh wires, the nets of the second round's four
+  # sized drivers in the south band under tile 0 came back at up to three times their length, over the
+  # tile and back, and left two pins at 429 and 400 ps; with their wires kept, that round met every limit.
+  set changed [eco::touched_nets $before [expr {$round > 1}]]
   foreach net $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
