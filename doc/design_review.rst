@@ -153,8 +153,11 @@ First review
        over their middle only, built in the repair stage on the routed
        layout, passed the tile's sign-off run again with 121 feed points of
        each net (0.41%) and read 1.156% and 1.275% in sign-off's drop check
-       of a routed trial, but are not in the flow either: the clean run of
-       commit 2925316 left 487 nets open (Static IR drop over the tiles).
+       of a routed trial; the clean run of commit 2925316 left 487 nets open.
+       With each repair round in a session of its own, the straps are in
+       the flow from commit 579219f, and sign-off reads 1.1564% and
+       1.2747% (clean sign-off run of commit 943f8f2; Static IR drop over
+       the tiles).
 
 Second review
 -------------

@@ -119,10 +119,10 @@ integrator's budget: the block's static IR drop limit of 2% per rail is counted
 from its own M9 pins, 0.6% for the tile and 1.4% for the top. Version 1.0
 read 3.59% on VDD and 3.65% on VSS (commit 008b220), over the block's share,
 at the middle of a tile, where the analysis puts the tile's whole current.
-Straps of the tiles' own over their middle (Receive equalizer plan, Power
-grid) read 1.156% and 1.275% in sign-off's drop check of a routed trial,
-within the top's 1.4%, but they are not in the flow yet (Static IR drop over
-the tiles): the drop that the chip's owner budgets for this block is open.
+With straps of the tiles' own over their middle (Receive equalizer plan,
+Power grid), sign-off reads 1.1564% on VDD and 1.2747% on VSS (clean
+sign-off run of commit 943f8f2), within the top's 1.4%, and the tile 0.41%
+of its 0.6% (Static IR drop over the tiles).
 
 The block draws 168.3 mW on the workload at TT (sign-off's power check at
 commit 008b220, with each tile at the 11.46 mW of its own run and the SRAMs at

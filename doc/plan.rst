@@ -971,9 +971,7 @@ pins, and puts the tile's whole current there, so with the grid above the
 block's worst drop stays the tiles': 25.13 and 25.54 mV (3.59% and 3.65%) in
 the sign-off run of commit 008b220. The grid designed for the tiles below
 gives them straps of their own, a macro grid over each tile in the grid
-script. It passes the drop in the study and in sign-off's checks of routed
-trials, but it is not in the flow: the repair stage that builds it did not
-converge in one clean run (Open items). The grid:
+script, which the flow builds from commit 579219f on. The grid:
 
 * M6 at the places where the top grid runs it over the tiles, so that the
   tile's 110 feed points of each net stay, and one more M6 pair astride the
@@ -992,10 +990,12 @@ the M6 pair that both land on (over tiles 2 and 4), the tile's strap stops
 0.2 um short of it, and the build stops if two M7 straps of VDD and VSS over
 the tiles come within 0.1 um.
 
-In the trials the layout flow built these straps only on the routed layout,
-at the start of the repair stage, which first routed the signal wires that
-they cross around them and then timed and repaired the layout; the
-placement and every route before that stage were those of the grid above.
+The layout flow builds these straps only on the routed layout, at the start
+of the repair stage, whose round 0 routes the signal wires that they cross
+around them before the repair rounds time and repair the layout; the
+placement and every route before that stage are those of the grid above.
+Each round runs in a session of its own, and after the first a cell sized in
+place keeps its nets' wires (the record of the static drop over the tiles).
 Built over the whole tile, or before placement or routing, the same straps
 changed the global route, and every routing trial ended 55 to 175 ps short
 of setup on the block's longest one-cycle paths after the repair stage (the
@@ -1013,15 +1013,11 @@ sign-off run with the 121 feed points of each net passed with 2.88 mV
 Open items
 ~~~~~~~~~~
 
-* The block's worst drop is still the tiles', 3.6% on both nets, in the
-  flow's grid. With the tiles' straps above, sign-off's drop check read
-  1.157% and 1.275% on the routed trial of commit 8a08b93, and 1.156% and
-  1.275% on a trial whose routed layout also passed sign-off's slack, slew
-  and routing checks; but the repair stage's rounds of commit 2925316 left
-  487 nets open in the clean run, where its third round's route stopped
-  early, so the flow keeps the grid of 008b220. The record of the static
-  drop over the tiles has the trials and the change
-  (``runs/tile_straps.patch``).
+* With the tiles' straps, sign-off's drop check reads 1.1564% on VDD and
+  1.2747% on VSS (clean sign-off run of commit 943f8f2), under the top's
+  1.4% with 0.13 points to spare on VSS at the middle of tile 3: the margin
+  is thin, and a change of the tiles' current or of the straps over them
+  needs the check again.
 * The north band's worst cells were the bottom rows over tile 1, 2.5 um below
   the band's M6 strap (10.50 mV on VDD, 12.81 on VSS, on the database of
   78d9d69; 7.13 and 7.64 mV in sign-off at 008b220).

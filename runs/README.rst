@@ -228,12 +228,49 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 948 markers, 487 nets cleared
      -
 
+   * - Top, trial S1, 579219f: rounds in sessions of their own (:doc:`ir_tiles`)
+     - top, 4
+     - repair stage stopped after round 1
+     -
+     -
+     -
+     - 17 tracks at global route
+     - 1 short on M7 over the south band
+     -
+   * - Top, trial S3, 6b52044: drivers sized before buffering (:doc:`ir_tiles`)
+     - top, 4
+     - repair stage, four rounds
+     - -74.3 (round 4; best +2.5 in round 1)
+     -
+     - +5.8
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
+   * - Top, trial S4, 943f8f2: sized cells keep their wires (:doc:`ir_tiles`)
+     - top, 4
+     - GDS, sign-off's timing, routing and drop checks pass
+     - +5.5
+     - 0
+     - +5.8
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
    * - Release 1.0, clean make signoff, 92e3f20 (:doc:`release`)
      - both, 4
      - GDS, tile SIGNOFF PASS, top SIGNOFF OPEN
      - +5.0
      - 0
      - +6.2
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
+
+   * - Clean make signoff, 943f8f2 with 6d99edb's pending list (:doc:`straps_signoff`)
+     - both, 4
+     - GDS, SIGNOFF PASS at both levels
+     - +5.5
+     - 0
+     - +5.8
      - 17 tracks at global route
      - 0
      - 62,328 die
@@ -255,3 +292,4 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    closure
    ir_tiles
    release
+   straps_signoff

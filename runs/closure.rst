@@ -216,6 +216,12 @@ after repair, so version 1.0 keeps the grid of 008b220 and this class stays
 open. The study, the routing trials of both passes and the decisions are in
 :doc:`ir_tiles`.
 
+Closed from commit 579219f on: the flow builds the tiles' straps over their
+middle only, on the routed layout, and the repair stage runs each round in a
+session of its own; from commit 943f8f2 a cell sized in place after the
+first round keeps its nets' wires. The clean ``make signoff`` of that commit
+reads 1.1564% on VDD and 1.2747% on VSS (:doc:`straps_signoff`).
+
 Liberty views of the block
 --------------------------
 

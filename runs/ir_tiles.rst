@@ -436,10 +436,133 @@ Decision, second pass
 The flow keeps the grid of 008b220 and one round of repairs, the files of
 commit ea409ed, whose clean build is release 1.0's layout byte for byte; the
 static drop stays open in ``signoff/pending``. The straps over the tiles'
-middle and the repair rounds, commits 8a08b93 to 2925316, are kept as
-``runs/tile_straps.patch`` (``git diff`` of the flow files and the tile's
-sources from ea409ed to 2925316). Next steps, not yet run: count the
+middle and the repair rounds, commits 8a08b93 to 2925316, were kept as a
+patch (``git diff`` of the flow files and the tile's sources from ea409ed to
+2925316), which commit 579219f applied again and removed. Next steps, run
+in the section below: count the
 route-again script's nets before clearing them and fail the stage with
 violations left; give each round's route its own time, or run each round in
 a session of its own as in the trial that passed; then one clean
 ``make signoff``.
+
+Repair rounds in sessions of their own
+--------------------------------------
+
+Commit 579219f brought the tiles' straps and the repair rounds back into the
+flow, with three changes: each round of the repair stage runs in a session
+of its own, reading the database and the extracted wires that the round
+before wrote (round 0 builds the straps and routes the wires that they
+cross; rounds 1 to 4 repair); the route-again script counts the violations
+before it clears any net, goes on from the wires where more than 100 nets
+are in them, and leaves the count; and the stage stops with an error where
+violations remain. The trials below ran the repair stage alone, one round a
+session with four threads, on the routed top of the clean run of commit
+2925316, whose database before the repair stage is byte for byte the one
+that the clean clone of 579219f built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial, commit
+     - Round
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Pins over the slew limit
+     - Routing violations left
+   * - S1, 579219f
+     - 0
+     -
+     -
+     -
+     - 0 (one second pass of 67 nets)
+   * - S1, 579219f
+     - 1
+     -
+     -
+     -
+     - 1 short on M7; the stage stopped
+   * - S2, 17696b6
+     - 1
+     - -5.7
+     - +5.8
+     - 2
+     - 1, carried to round 2
+   * - S2, 17696b6
+     - 2
+     -
+     -
+     -
+     - 3 shorts on M7 after four second passes; stopped by hand
+   * - S3, 6b52044
+     - 1
+     - +2.5
+     - +5.8
+     - 1 (367.6 ps)
+     - 0
+   * - S3, 6b52044
+     - 2
+     - -10.9
+     - +5.8
+     - 2 (429.1 and 399.5 ps)
+     - 0
+   * - S3, 6b52044
+     - 3
+     - +2.3
+     - +5.8
+     - 2
+     - 0
+   * - S3, 6b52044
+     - 4
+     - -74.3
+     - +5.8
+     - 3 (worst 547.1 ps)
+     - 0
+   * - S4, 943f8f2, from S3's round 1
+     - 2
+     - +5.1
+     - +5.8
+     - 0
+     - 0; the stage ends
+
+S1. The first round's route (766 s) and its four second passes (6, 4 and 2
+nets cleared, then one pass from the wires) ended with one short on M7 at
+(134.6, 1.97 to 2.35) um, at tile 0's lower edge over the south band, which
+the router marks as more nets than tracks. In the one-session run of
+2925316 the same round's third pass had cleared two nets that the route then
+left open, and the route-again script stopped on them; the second round's
+route had joined them.
+
+S2 (commit 17696b6 carries a round's violations to the next round and stops
+only at the last). The first round ended as in S1; the second kept three
+shorts on M7 between x = 129.3 and 134.9 um through four second passes.
+Against round 0's layout, the only cell that the first round added or
+changed under tile 0's lower edge (x from 120 to 145 um, y under 3 um) was a
+BUFx2 of the slew repair at (140.2, 1.1) um, on a 94 um wire from a
+buffer at x = 164 um to the input port unit at x = 70 um; the band's long
+nets run from the sample input pins to that unit.
+
+S3 (commit 6b52044 sizes the drivers of slow pins before any buffering, in
+every round). No round left a routing violation, but the rounds did not
+converge. The nets of the cells that a round sized were cleared and routed
+again, and some came back far longer, over tile 0 and back: a net driven by
+an INVx11 grew from 86.3 to 247.6 um and its load's edge from 108.8 to
+429.1 ps in round 2, another from 153.2 to 237.3 um (184.5 to 399.5 ps). In
+round 1 a net that no repair touched, a BUFx2 driving 73 um to the input
+port unit, was routed at 159.4 um and its load saw 367.6 ps against 237.1
+before.
+
+S4 (commit 943f8f2: after the first round, a cell sized in place keeps its
+nets' wires, and the route only joins them to its new pins). From S3's first
+round, the second sized four drivers, routed 16 nets again, closed its route
+without a second pass and ended with setup +5.1 ps at SS, hold +5.8 ps at FF
+and no pin over its slew or load limit, which ends the stage.
+
+Sign-off's checks of S4's layout, after the final stage (fill, extraction,
+GDS with the tile merged), with ``signoff run signoff/rxeq.toml --only
+timing,routing,ir`` (SIGNOFF PARTIAL, 10 checks passed, none failed): setup
++5.5 ps at SS (``u_cfg/tone_pol`` to ``u_tone/u_slots/product_re[2][12]``),
+hold +5.8 ps at FF, no pin over its slew or load limit at any corner (worst
+289.8 ps at SS on ``u_inport/in_data[91]``), the router's checker finds
+nothing, and the drop is 1.1564% on VDD (8.09 mV, at a wrap-lane buffer of
+the south band) and 1.2747% on VSS (8.92 mV, at the middle of tile 3). Its
+other checks were not run on this trial.
