@@ -1,10 +1,11 @@
 # Routed top repairs, one round in each session
 
-# Round 0 builds the tiles' straps and routes the wires that they cross; rounds 1 to 4 repair, each on the
-# layout of the round before, and the first that meets setup, hold, slew and load limits with no routing
-# violation left, or the fourth, writes the stage's result. Each round runs in a session of its own, since
-# the router's time limit counts from its first call in a session: in one session the third round's route
-# got no time, stopped after seven iterations with 948 violations, and 487 nets were left open.
+# Round 0 builds the tiles' straps, buffers the inputs with long wires at their pins and routes the wires that
+# change; rounds 1 to 4 repair, each on the layout of the round before, and the first that meets setup, hold,
+# slew and load limits with no routing violation left, or the fourth, writes the stage's result. Each round
+# runs in a session of its own, since the router's time limit counts from its first call in a session: in
+# one session the third round's route got no time, stopped after seven iterations with 948 violations, and
+# 487 nets were left open.
 set round $::env(ECO_ROUND)
 set last_round 4
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -137,6 +138,93 @@ namespace eval eco {
     return $left
   }
 
+  # A buffer beside each data input's pin whose routed wire to its first cells is longer than reach. The
+  # block's timing views lump that wire into the pin's capacitance, while the routed block times it as a
+  # wire: on the sample inputs, whose first cells global placement left 92 to 164 um from their pins, the
+  # views read up to 17.4 ps apart from extracted timing at SS against the Liberty check's 10 ps, and on
+  # ahb_size[1], whose buffer repair took out, 10.7 ps on 117 um; inputs with 70 um read within 5 ps. The
+  # stage takes a reach of 50 um, about half the shortest wire that missed. The cells already on the net stay
+  # where they stand, and the new buffer alone is legalized. Returns the count.
+  proc buffer_far_inputs {reach buffer} {
+    variable block
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer]
+    set clocks [lmap port [get_ports -quiet [concat {*}[lmap clock [all_clocks] { get_property $clock sources }]]] \
+      { get_full_name $port }]
+    set added {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clocks
+          || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set length [expr {[[$net getWire] getLength] / double($dbu)}]
+      if {$length <= $reach} {
+        continue
+      }
+      set index [llength $added]
+      set inst [odb::dbInst_create $block $master "port_buffer_$index"]
+      set out [odb::dbNet_create $block "port_buffer_${index}_net"]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $out
+      set box [$bterm getBBox]
+      $inst setLocation {*}[nearest_site $master [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+      $inst setPlacementStatus PLACED
+      lappend added $inst
+      puts [format "eco: %s drove %.1f um of wire, buffered at its pin" [$bterm getName] $length]
+    }
+
+    # Legalize the new buffers alone
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set far 0.0
+    foreach inst $added {
+      set bterm [lindex [[[$inst findITerm A] getNet] getBTerms] 0]
+      set box [$bterm getBBox]
+      lassign [$inst getLocation] x y
+      set far [expr {max($far, abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2))}]
+    }
+    puts [format "eco: %d inputs buffered at their pins, the farthest buffer %.1f um from its pin" \
+      [llength $added] [expr {$far / $dbu}]]
+    return [llength $added]
+  }
+
+  # The place on a row nearest a point, for a cell of the master given, before legalization
+  proc nearest_site {master x y} {
+    variable block
+    set best {}
+    set width [$master getWidth]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMax] - [$box xMin] < $width} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set cx [expr {max([$box xMin], min([$box xMax] - $width, $x - $width / 2))}]
+      set cx [expr {[$box xMin] + (($cx - [$box xMin]) / $site) * $site}]
+      set distance [expr {abs([$box yMin] - $y) + abs($cx + $width / 2 - $x)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $cx [$box yMin]]
+      }
+    }
+    lrange $best 1 2
+  }
+
   # Clock buffers whose register clock pins see an edge slower than the aim at SS
   proc slow_leaves {aim} {
     set leaves {}
@@ -169,6 +257,19 @@ if {$round == 0} {
   # around them first, so that the repairs time their final routes. Repaired before this route, the wires
   # moved around the straps left the gather select 3.7 ps short of setup at SS in a trial.
   source [file join [file dirname [info script]] tile_straps.tcl]
+
+  # Buffer the inputs with long wires at their pins, and route the nets that change with the rest
+  set before [eco::snapshot]
+  global_route -start_incremental
+  eco::buffer_far_inputs 50.0 BUFx4_ASAP7_75t_R
+  set changed [eco::touched_nets $before]
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed] nets routed again"
+  global_route -end_incremental
   detailed_route {*}$all_args
   source [file join [file dirname [info script]] post_drt.tcl]
 } else {
