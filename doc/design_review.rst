@@ -134,7 +134,8 @@ First review
        overflow at global route, no violations after detailed routing, and
        sign-off's routing check passes). At commit 008b220, with the westward
        buses in the south band, 17 tracks of overflow and no violations
-       (``runs/closure.rst``).
+       (``runs/closure.rst``), and the same at commit 5d50114
+       (``runs/port_buffers.rst``).
    * - R13
      - The tile's IR run fed its M5 straps along their whole length while the
        top fed the tile at the same pins, so the drop along M5 was counted

@@ -27,12 +27,13 @@ The block's LEF has its pins on the sides below, its supply pins on M8 and M9,
 and obstructions over its whole outline on M1 to M7. The project's Liberty
 check compares each view's boundary arcs with the routed layout at SS, TT and
 FF. At commit 008b220 the tile's views agree within 0.5 ps, but the block's
-inputs ``smp_data`` miss the 10 ps limit on 30 arcs at SS and TT, by up to
-17.0 ps, and ``ahb_size[1]`` on one (``runs/handoff.rst``). On these
-inputs the port buffer stands up to 110 um from the pin, or is missing
-(``ahb_size[1]``), and the view lumps that wire into the pin's capacitance
-(``runs/closure.rst``), so treat the block's input arcs at SS and TT as good
-to about 20 ps.
+inputs ``smp_data`` missed the 10 ps limit on 30 arcs at SS and TT, by up to
+17.0 ps, and ``ahb_size[1]`` on one (``runs/handoff.rst``): their first
+cells stood up to 110 um from the pin, and a view lumps that wire into the
+pin's capacitance. From commit 5d50114 on, every data input whose wire from
+the pin is longer than 50 um has a BUFx4 beside its pin, and the block's
+views agree with the routed layout within 3.7 ps at SS, TT and FF, the
+tile's within 0.5 ps (``runs/port_buffers.rst``).
 
 Clock reference
 ---------------

@@ -274,6 +274,42 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 17 tracks at global route
      - 0
      - 62,328 die
+   * - Top, 943f8f2's layout with 5d50114's buffers at the input pins, trial (:doc:`port_buffers`)
+     - top, 4
+     - GDS, Liberty check passed
+     - +5.0
+     - 0
+     - +6.5
+     - 17 tracks at global route
+     - 0
+     -
+   * - Top, no M2 rails, trial on 943f8f2 (:doc:`port_buffers`)
+     - top, 4
+     - global route
+     - -208.5
+     -
+     - -1.0
+     - 30 tracks
+     -
+     -
+   * - Top, M5 straps of each net half a pitch apart, trial on 943f8f2 (:doc:`port_buffers`)
+     - top, 4
+     - global route
+     - -131.9
+     -
+     - +2.1
+     - 160 tracks
+     -
+     -
+   * - Clean make signoff, 5d50114: buffers at the input pins (:doc:`port_buffers`)
+     - both, 4
+     - GDS, SIGNOFF PASS at both levels, every project check passed
+     - +5.6
+     - 0
+     - +6.5
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
@@ -293,3 +329,4 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    ir_tiles
    release
    straps_signoff
+   port_buffers

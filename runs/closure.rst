@@ -251,8 +251,13 @@ commit ea409ed with the tiles' straps as in trial Q: 130 inputs' buffers put
 beside their pins, one buffer added on ``ahb_size[1]``, 375 nets routed
 again), setup ended at -12.9 ps at SS on the west region's ``tone_pol``
 paths, which the moves did not touch, and hold at -62.7 ps at SS and
--42.3 ps at FF; the Liberty check was not run on it. The misses stay listed
-in ``signoff/pending``.
+-42.3 ps at FF; the Liberty check was not run on it.
+
+Closed from commit 5d50114 on: the repair stage's round 0 adds a buffer
+beside the pin of each data input whose routed wire is longer than 50 um (71
+inputs) and moves no other cell. In the clean ``make signoff`` of that commit
+the Liberty check passes at every corner, worst 3.7 ps on the block and
+0.5 ps on the tile, and ``signoff/pending`` is empty (:doc:`port_buffers`).
 
 Sign-off excerpts
 -----------------

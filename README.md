@@ -11,46 +11,50 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
 ![Routed top: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
 
-**Status: both levels pass the sign-off command (SIGNOFF PASS), figures
-from the clean `make signoff` of commit 943f8f2 (`runs/straps_signoff.rst`).**
+**Status: both levels pass the sign-off command (SIGNOFF PASS) and every
+check of the project's; figures from the clean `make signoff` of commit
+5d50114 (`runs/port_buffers.rst`), which ended with exit status 0.**
 Both levels are routed and streamed to GDS at full size (`TAPS` = 4). The tile
 (28 checks) and the top (30 checks: setup, hold, port skew, slew, static IR
 drop, DRC, LVS, equivalence, gate-level runs, coverage and mutants among
-them) pass. The top's static drop, open in release 1.0 at 3.65%, is 1.1564%
-on VDD and 1.2747% on VSS against the top's 1.4%, with straps of the tiles'
-own over their middle built in the repair stage (`runs/ir_tiles.rst`). Still
-open: the project's Liberty check of the block's views misses its 10 ps limit
-on 11 sample inputs (up to 17.4 ps) and `ahb_size[1]` (10.7 ps), listed in
-`signoff/pending` with three attempts and their causes, so `make signoff`
-ends with exit status 2; the top's clock insertion at SS is 594.9 ps, 0.1 ps
-inside its 595 ps limit; global route leaves 17 tracks of overflow, which
-detailed routing closes. `signoff run --release` was not run. After RTL
-freeze the gather was split in two halves on the sign-off setup report; the
-outlines are derived in the plan.
+them) pass, and so do the project's flat timing, clock, threshold-voltage,
+latency and Liberty checks, the scan shift through all eight chains and the
+resets from X. The block's Liberty views, open in release 1.0 at 17.0 ps,
+agree with the routed layout within 3.7 ps, since every input with more than
+50 um of wire from its pin now has a buffer beside the pin; `signoff/pending`
+is empty. Still open: global route leaves 17 tracks of overflow, which
+detailed routing closes (no violations), so the target of no overflow is not
+met; the top's clock insertion at SS is
+594.9 ps, 0.1 ps inside its 595 ps limit; the flat timing keeps 1.1 ps on the
+soft-value output `soft_data[54]`, whose path runs over 314 um of wire
+through repair cells under tile 4 to a port 2 um from its tile's pin. `signoff run --release` passed at both levels on
+the layout of commit 943f8f2; on 5d50114's, see `runs/port_buffers.rst`.
+After RTL freeze the gather was split in two halves on the sign-off setup
+report; the outlines are derived in the plan.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, clean run, commit 943f8f2 |
-| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, clean run, commit 943f8f2 |
-| Compute clock at SS, top | 888.889 ps | WNS +5.5 ps routed, hold +27.3 / +5.8 ps at SS / FF | top sign-off, clean run, commit 943f8f2 |
-| Flat timing, top | 0 ps at SS, TT, FF | setup +5.1 ps, hold +5.8 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, clean run, commit 943f8f2 |
-| Tile utilization | 58% | 57.70% after placement | tile flow, clean run, commit 943f8f2 |
-| Top utilization | 53% | 54.30% after placement | top flow, clean run, commit 943f8f2 |
+| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, clean run, commit 5d50114 |
+| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, clean run, commit 5d50114 |
+| Compute clock at SS, top | 888.889 ps | WNS +5.6 ps routed, hold +27.3 / +6.5 ps at SS / FF | top sign-off, clean run, commit 5d50114 |
+| Flat timing, top | 0 ps at SS, TT, FF | setup +1.1 ps, hold +5.5 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, clean run, commit 5d50114 |
+| Tile utilization | 58% | 57.70% after placement | tile flow, clean run, commit 5d50114 |
+| Top utilization | 53% | 54.30% after placement | top flow, clean run, commit 5d50114 |
 | Cells, tile / block as placed | about 26,000 / 225,000 | 22,005 / 220,587 | `runs/trial_synthesis.rst`, commit 4bf406d |
-| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, clean run, commit 943f8f2 |
-| Tile clock insertion, skew | 350 ps, 80 ps | 186.7 ps at SS, skew 11.9 ps | `make LEVEL=rxeq_tile checks`, clean run, commit 943f8f2 |
-| Block insertion, skew | 595 ps, 100 ps | 594.9 ps at SS (0.1 ps margin), skew 80.4 / 59.9 / 53.6 ps at SS / TT / FF | `make LEVEL=rxeq checks`, clean run, commit 943f8f2 |
-| Port skew, block | 44.4 ps | 34.6 / 26.2 / 23.4 ps at SS / TT / FF | top sign-off, clean run, commit 943f8f2 |
-| Static IR drop, tile share | 0.6% | 0.41% | tile sign-off, clean run, commit 943f8f2 |
-| Static IR drop, top share | 1.4% | 1.1564% VDD, 1.2747% VSS | top sign-off, clean run, commit 943f8f2 |
-| Slew, data pins | 320 ps | no pin over at SS, TT or FF (worst 289.8 ps at SS) | top sign-off, clean run, commit 943f8f2 |
-| Top routing | no overflow, no violations | 17 tracks of overflow at global route (open), no violations after detailed route, DRC and LVS pass | top flow and sign-off, clean run, commit 943f8f2 |
-| Liberty views against the layout | 10 ps | tile 0.5 ps; block 17.4 ps on 11 sample inputs and `ahb_size[1]` (open) | `make checks`, clean run, commit 943f8f2 |
-| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks`, clean run, commit 943f8f2 |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off, clean run, commit 943f8f2 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off, clean run, commit 943f8f2 |
+| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, clean run, commit 5d50114 |
+| Tile clock insertion, skew | 350 ps, 80 ps | 186.7 ps at SS, skew 11.9 ps | `make LEVEL=rxeq_tile checks`, clean run, commit 5d50114 |
+| Block insertion, skew | 595 ps, 100 ps | 594.9 ps at SS (0.1 ps margin), skew 81.4 / 61.1 / 54.7 ps at SS / TT / FF | `make LEVEL=rxeq checks`, clean run, commit 5d50114 |
+| Port skew, block | 44.4 ps | 34.1 / 25.8 / 23.0 ps at SS / TT / FF | top sign-off, clean run, commit 5d50114 |
+| Static IR drop, tile share | 0.6% | 0.41% | tile sign-off, clean run, commit 5d50114 |
+| Static IR drop, top share | 1.4% | 1.157% VDD, 1.2753% VSS | top sign-off, clean run, commit 5d50114 |
+| Slew, data pins | 320 ps | no pin over at SS, TT or FF (worst 294.8 ps at SS) | top sign-off, clean run, commit 5d50114 |
+| Top routing | no overflow, no violations | 17 tracks of overflow at global route (open), no violations after detailed route, DRC and LVS pass | top flow and sign-off, clean run, commit 5d50114 |
+| Liberty views against the layout | 10 ps | tile 0.5 ps; block 3.7 ps | `make checks`, clean run, commit 5d50114 |
+| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks`, clean run, commit 5d50114 |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off, clean run, commit 5d50114 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off, clean run, commit 5d50114 |
 
 ## Building and testing
 
@@ -107,8 +111,10 @@ levels). Both commands were run from a clean checkout of that commit
 After version 1.0, commits 579219f to 6d99edb build the tiles' straps in the
 top's repair stage and run each repair round in a session of its own; the
 clean `make signoff` of commit 943f8f2 closed the static drop, and the top
-passes the sign-off command (`runs/straps_signoff.rst`). The Liberty check,
-the insertion margin and the global-route overflow stay as above.
+passes the sign-off command (`runs/straps_signoff.rst`). Commit 5d50114
+buffers the long inputs at their pins, and its clean `make signoff` passes
+every check at both levels (`runs/port_buffers.rst`). The insertion margin
+and the global-route overflow stay as above.
 
 ## Documents
 
@@ -120,3 +126,4 @@ the insertion margin and the global-route overflow stay as above.
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records
 - [runs/release.rst](runs/release.rst): the release run of version 1.0
 - [runs/straps_signoff.rst](runs/straps_signoff.rst): the clean sign-off run with the tiles' straps
+- [runs/port_buffers.rst](runs/port_buffers.rst): the inputs' buffers at their pins and the clean sign-off run of commit 5d50114
