@@ -310,6 +310,15 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 17 tracks at global route
      - 0
      - 62,328 die
+   * - Top, 5d50114 with the soft-value outputs' driving cells moved beside their ports, trial (:doc:`port_buffers`)
+     - top, 4
+     - GDS, sign-off's slack check
+     - +3.6
+     - 0
+     - +6.8
+     - 17 tracks at global route
+     - 0
+     -
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and

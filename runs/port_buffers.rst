@@ -118,8 +118,24 @@ last wire at SS (trial's layout; the clean run of 943f8f2 has the same cells
 in the same places). The rows under tiles 0 to 2 below the soft-value
 buffers hold the westward sample bus's middle registers, which is the likely
 reason the repair's new cells were legalized so far east; this was not
-traced further. Not yet tried: the soft-value outputs' repair cells kept
-beside their pins, under their own tile.
+traced further.
+
+A trial after the clean run of 5d50114, in the trial's checkout and not
+committed, moved such chains in round 0 of the repair stage: for each output
+whose buffers and inverters stand more than 50 um from the port while the
+pin that feeds them lies within 20 um of it, the chain goes beside the port,
+and only those cells are legalized. 122 outputs qualified (121 of the 192
+soft values and ``soft_valid``), their chains 60 to 104 um away. The repair
+stage then ended after round 1, at +3.2 ps of setup at SS and +6.8 ps of hold
+at FF. With sign-off's extraction (``--only parasitics`` and ``--only slack``
+in that checkout), the flat timing's worst setup at SS rose from +1.1 to
++3.2 ps (now on ``u_tone`` paths) and at TT from +86.7 to +165.9 ps, but the
+flat hold at FF fell from +5.5 to +1.1 ps on the output ``soft_data[132]``;
+sign-off's slack check read +3.6 ps of setup at SS (from +5.6, on the
+crossing ``u_ahb/cross_addr[2]`` to ``u_cfg/cross_rdata[18]``), +131.9 ps on
+the outputs at SS (from +50.6) and +44.6 ps of output hold at FF (from
++50.9). It stays a trial: it was made too late in the session for a clean run,
+and it trades the flat timing's output hold margin for setup margin.
 
 Global-route overflow
 ---------------------
