@@ -7,7 +7,8 @@ block's views failed: up to 17.4 ps against 10 ps on 30 arcs of 11 sample
 inputs and 10.7 ps on ``ahb_size[1]`` (:doc:`closure`, Liberty views of the
 block). This record covers the fix, the trial that judged it, the clean
 ``make signoff`` of commit 5d50114, two trials on the global-route overflow,
-the release bars, and what remains open.
+the release bars on both layouts, a weakness of the soft-value outputs, and
+what remains open.
 
 Failing lines
 -------------
@@ -169,8 +170,11 @@ Both moved the global placement, and the new placements put more demand on
 the same kind of column and lost setup. Neither was taken further; the grid
 stays as it is, and the overflow stays open.
 
-Release bars on the layout of 943f8f2
--------------------------------------
+Release bars
+------------
+
+On the layout of 943f8f2
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` was run on the clean run of 943f8f2, in its checkout
 at commit 6d99edb, each level into a folder of its own:
@@ -181,6 +185,20 @@ at commit 6d99edb, each level into a folder of its own:
    SIGNOFF PASS rxeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's run took 2,521 s to its last check (DRC), the tile's 1,318 s.
+
+On the layout of 5d50114
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the clean run of 5d50114 had ended, ``signoff run --release`` was run in
+its checkout on the same build, the tile first and then the top, each into a
+folder of its own:
+
+::
+
+   SIGNOFF PASS rxeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels of commit 5d50114 pass the release bars with nothing open.
 
 Clean run of 5d50114
 --------------------
@@ -285,3 +303,16 @@ and of the project's checks::
 
 The picture ``rxeq_route.png`` is this run's final layout (``make LEVEL=rxeq
 image-final``, reduced to 1800 by 380 pixels with ImageMagick).
+
+Open and not run
+----------------
+
+* Global route leaves 17 tracks of overflow (M2 and M4) in the bands' M5
+  strap columns; detailed routing closes with no violation, so the target of
+  no overflow is not met. The grid trials above made it worse.
+* The top's clock insertion at SS, 594.9 ps, lies 0.1 ps inside its 595 ps
+  limit, and the drop on VSS keeps 0.12 points of the top's 1.4%.
+* The flat timing keeps 1.1 ps of setup on ``soft_data[54]`` at SS; the
+  soft-value outputs' detour and its trial are described above.
+* Not run: a second clean run on another machine; the drop with the chip's
+  real bump positions; a clean run of the soft-value outputs' trial.

@@ -11,26 +11,25 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
 ![Routed top: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
 
-**Status: both levels pass the sign-off command (SIGNOFF PASS) and every
-check of the project's; figures from the clean `make signoff` of commit
-5d50114 (`runs/port_buffers.rst`), which ended with exit status 0.**
+**Status: both levels pass the sign-off command (SIGNOFF PASS), its release
+bars and every check of the project's; figures from the clean `make signoff`
+of commit 5d50114 (`runs/port_buffers.rst`), which ended with exit status 0.**
 Both levels are routed and streamed to GDS at full size (`TAPS` = 4). The tile
 (28 checks) and the top (30 checks: setup, hold, port skew, slew, static IR
 drop, DRC, LVS, equivalence, gate-level runs, coverage and mutants among
 them) pass, and so do the project's flat timing, clock, threshold-voltage,
 latency and Liberty checks, the scan shift through all eight chains and the
-resets from X. The block's Liberty views, open in release 1.0 at 17.0 ps,
-agree with the routed layout within 3.7 ps, since every input with more than
-50 um of wire from its pin now has a buffer beside the pin; `signoff/pending`
-is empty. Still open: global route leaves 17 tracks of overflow, which
-detailed routing closes (no violations), so the target of no overflow is not
-met; the top's clock insertion at SS is
-594.9 ps, 0.1 ps inside its 595 ps limit; the flat timing keeps 1.1 ps on the
-soft-value output `soft_data[54]`, whose path runs over 314 um of wire
-through repair cells under tile 4 to a port 2 um from its tile's pin. `signoff run --release` passed at both levels on
-the layout of commit 943f8f2; on 5d50114's, see `runs/port_buffers.rst`.
-After RTL freeze the gather was split in two halves on the sign-off setup
-report; the outlines are derived in the plan.
+resets from X. `signoff run --release` passes at both levels on the same
+layouts. The block's Liberty views, open in release 1.0 at 17.0 ps, agree
+with the routed layout within 3.7 ps, since every input with more than 50 um
+of wire from its pin now has a buffer beside the pin; `signoff/pending` is
+empty. Still open: global route leaves 17 tracks of overflow, which detailed
+routing closes (no violations), so the target of no overflow is not met; the
+top's clock insertion at SS is 594.9 ps, 0.1 ps inside its 595 ps limit; the
+flat timing keeps 1.1 ps on the soft-value output `soft_data[54]`, whose path
+runs over 314 um of wire through repair cells under tile 4 to a port 2 um
+from its tile's pin. After RTL freeze the gather was split in two halves on
+the sign-off setup report; the outlines are derived in the plan.
 
 ## Targets and results
 
