@@ -1,6 +1,6 @@
 # Sign-off checks of the project's own
 
-.PHONY: checks check-clocks flat-timing check-vt check-latency check-liberty check-liberty-bad pin-report
+.PHONY: checks check-clocks flat-timing check-vt check-overflow check-latency check-liberty check-liberty-bad pin-report
 
 CHECKS_OUT ?= $(BUILD)/checks
 CONSTRAINTS ?= constraints
@@ -69,6 +69,11 @@ flat-timing:
 # SLVT share of the level's cells
 check-vt:
 	@python3 scripts/check_vt.py $(call level_def,$(LEVEL)) --level $(LEVEL) --limit $(SLVT_LIMIT)
+
+# Global-route overflow: the full route's report in the stage's log, and the report of the reroute after its repair
+check-overflow:
+	@python3 scripts/check_overflow.py $(ORFS_LOGS)/5_1_grt.log --level $(LEVEL) --since $(ORFS_RESULTS)/4_cts.odb \
+	  --report $(ORFS_REPORTS)/congestion_post_repair.rpt
 
 # Stages from the delay buffer's read address to the soft-value port, in the netlists of both levels
 SYNTH_NETLIST_rxeq ?= build/rxeq$(TAPS_SUFFIX)/synth/rxeq.v
@@ -144,7 +149,7 @@ pin-report:
 # so that a miss can stand in the pending list as a row of the project's own. The latency runs from the top's
 # delay buffer through the tile to the top's soft-value port, so it is checked with the top, whose netlist
 # the tile's part of a clean make signoff has not yet built.
-LEVEL_CHECKS := check-clocks flat-timing check-vt $(if $(filter rxeq,$(LEVEL)),check-latency) check-liberty pin-report
+LEVEL_CHECKS := check-clocks flat-timing check-vt check-overflow $(if $(filter rxeq,$(LEVEL)),check-latency) check-liberty pin-report
 
 checks:
 	@$(if $(filter rxeq,$(LEVEL)),,echo "checks: check-latency is checked with the top, not at $(LEVEL)";) \

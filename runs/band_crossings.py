@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Routed wires that cross the north band at given x, by horizontal layer, from a top's final DEF.
+
+Not part of the build: it gave the band's track use in the record of the global-route overflow
+(runs/port_buffers.rst). The band's rows run from y = 103.41 to 110.16 um in the top's floorplan.
+Usage: band_crossings.py FINAL.def X1,X2,...
+"""
+
+import collections
+import re
+import sys
+
+BAND = (103.41, 110.16)
+SEGMENT = re.compile(r"(ROUTED|NEW)\s+(M\d)\s+(?:\S+\s+)?\(\s*(-?\d+)\s+(-?\d+)(?:\s+\d+)?\s*\)"
+                     r"\s*\(\s*(\S+)\s+(\S+)(?:\s+\d+)?\s*\)")
+
+
+def main():
+    path, xs = sys.argv[1], [float(value) for value in sys.argv[2].split(",")]
+    counts = collections.Counter()
+    inside = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            for found in SEGMENT.finditer(line):
+                _, layer, xa, ya, xb, yb = found.groups()
+                xa, ya = int(xa) / 1000, int(ya) / 1000
+                xb = xa if xb == "*" else int(xb) / 1000
+                yb = ya if yb == "*" else int(yb) / 1000
+                if ya != yb or not BAND[0] <= ya <= BAND[1]:
+                    continue
+                for x in xs:
+                    if min(xa, xb) < x < max(xa, xb):
+                        counts[(x, layer)] += 1
+    height = BAND[1] - BAND[0]
+    tracks = {"M2": height / 0.039, "M4": height / 0.048, "M6": height / 0.064}
+    print("x (um)  " + "  ".join(f"{layer} of {count:.0f}" for layer, count in tracks.items()))
+    for x in xs:
+        print(f"{x:7.1f}  " + "  ".join(f"{counts[(x, layer)]:9d}" for layer in tracks))
+
+
+if __name__ == "__main__":
+    main()
