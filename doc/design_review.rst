@@ -135,7 +135,11 @@ First review
        sign-off's routing check passes). At commit 008b220, with the westward
        buses in the south band, 17 tracks of overflow and no violations
        (``runs/closure.rst``), and the same at commit 5d50114
-       (``runs/port_buffers.rst``).
+       (``runs/port_buffers.rst``). On 5d50114's final layout 634 wires cross
+       x = 83 um on M6 (about 70% of the 900 usable), and the north band's
+       wires fill 53 to 82% of its M2, M4 and M6 tracks; the check
+       ``rxeq/route/overflow`` fails on the 17 tracks, which stay open
+       (``runs/route_overflow.rst``).
    * - R13
      - The tile's IR run fed its M5 straps along their whole length while the
        top fed the tile at the same pins, so the drop along M5 was counted

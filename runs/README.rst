@@ -320,6 +320,25 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 0
      -
 
+   * - Top, cells spread around the gcells over capacity, on 5d50114's global route (:doc:`route_overflow`)
+     - top, 4
+     - global route
+     -
+     -
+     -
+     - 7 before, 7 to 9 after three rounds
+     -
+     -
+   * - Top, a further share of the bands' capacity, probe on 5d50114's global route (:doc:`route_overflow`)
+     - top, 4
+     - global route
+     -
+     -
+     -
+     - 143 to 14,586 tracks
+     -
+     -
+
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
 ``rxeq_route.png`` and ``rxeq_tile_route.png`` the final layouts.
@@ -339,3 +358,4 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    release
    straps_signoff
    port_buffers
+   route_overflow

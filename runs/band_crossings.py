@@ -2,7 +2,7 @@
 """Routed wires that cross the north band at given x, by horizontal layer, from a top's final DEF.
 
 Not part of the build: it gave the band's track use in the record of the global-route overflow
-(runs/port_buffers.rst). The band's rows run from y = 103.41 to 110.16 um in the top's floorplan.
+(runs/route_overflow.rst). It counts from y = 103.41 to 110.16 um: the band's 24 rows in the top's floorplan and the strip above them.
 Usage: band_crossings.py FINAL.def X1,X2,...
 """
 

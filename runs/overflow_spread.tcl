@@ -2,7 +2,7 @@
 # Not part of the build. Run on a routed top database (DB) with the top's routing layers; it routes
 # the whole design globally, then for up to three rounds pads the movable cells within MARGIN um of each
 # gcell that the last report lists by PAD sites on each side, legalizes and reroutes the changed nets.
-# Its result is in the record of the overflow (runs/port_buffers.rst).
+# Its result is in the record of the overflow (runs/route_overflow.rst).
 
 read_db $::env(DB)
 set block [ord::get_db_block]

@@ -168,7 +168,9 @@ global route on the same synthesis netlist with four threads:
 
 Both moved the global placement, and the new placements put more demand on
 the same kind of column and lost setup. Neither was taken further; the grid
-stays as it is, and the overflow stays open.
+stays as it is, and the overflow stays open. A third attempt, the band's
+track use and the check that now judges the target are in
+:doc:`route_overflow`.
 
 Release bars
 ------------
