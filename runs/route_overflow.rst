@@ -133,6 +133,9 @@ Attempts
    * - Probe: a further 25% of M4; of M2 and M4; of M2, M4 and M6
      - the same
      - 226; 3,590; 14,586
+   * - Probe: a further 30% and 50% of the bands' M6 alone
+     - the same
+     - 194; 241
 
 Attempts 1 and 2 moved the global placement, and the new placements put
 more demand on the same kind of column and lost setup. Attempt 3 moved 20 to
@@ -144,9 +147,10 @@ router's choices as well as on the layout.
 
 The probes asked whether the bands' wires can leave the band for the M6 over
 the tiles, which has room over the tiles' middle. They cannot at any useful
-rate: taking capacity from the bands raised the overflow in proportion, since
-nearly every wire there ends at a cell of the band (port registers, pipeline
-registers and repeaters) and must come down to M2 or M4 at both ends.
+rate: taking capacity from the bands raised the overflow in proportion, M6
+alone included, since nearly every wire there ends at a cell of the band
+(port registers, pipeline registers and repeaters) and must come down to M2
+or M4 at both ends.
 
 What it would take
 ------------------
