@@ -54,22 +54,28 @@ the budget leaves, and fails.
      - Insertion, earliest to latest flop (ps)
      - Skew across the block (ps)
    * - SS
-     - 522.4
-     - 511.6 to 595.0
-     - 83.3
+     - 522.5
+     - 513.4 to 594.9
+     - 81.4
    * - TT
-     - 399.9
-     - 393.3 to 455.8
-     - 62.5
+     - 400.0
+     - 394.7 to 455.9
+     - 61.1
    * - FF
-     - 332.1
-     - 326.1 to 382.1
-     - 56.0
+     - 332.2
+     - 327.3 to 382.0
+     - 54.7
 
-The insertion and skew are the project's clock check on the routed block at
-commit 008b220 (``make LEVEL=rxeq checks``), the mean arrivals sign-off's clock
-check on the same layout (``runs/closure.rst``). The latest flop at SS sits
-exactly on the 595 ps limit.
+The insertion and skew are the project's clock check on the routed block in
+the clean run of commit 22d1bd0 (``make LEVEL=rxeq checks``), the mean
+arrivals sign-off's clock check on the same layout
+(``runs/route_overflow.rst``). The latest flop at SS sits 0.1 ps inside the
+595 ps limit. Both include the delay of the specification's port driver
+(BUFx4) on ``clk``. The hand-off's ``rxeq_clocks.tsv`` gives the mean arrival of
+each clock as the Liberty views see it, with no driving cell on the clock
+pin: 506.5, 389.8 and 323.8 ps for ``clk`` at SS, TT and FF in the same run,
+16.0, 10.2 and 8.4 ps below the table. Add the chip's own clock driver to
+those figures.
 
 ``hclk`` is only used in the west region. The AHB-Lite ports are timed at half
 of the fabric period from ``hclk`` at the block's pin.

@@ -320,6 +320,15 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 0
      -
 
+   * - Clean make signoff, 22d1bd0: the overflow check added (:doc:`route_overflow`)
+     - both, 4
+     - GDS, SIGNOFF PASS at both levels, every project check passed but the listed overflow
+     - +5.6
+     - 0
+     - +6.5
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
    * - Top, cells spread around the gcells over capacity, on 5d50114's global route (:doc:`route_overflow`)
      - top, 4
      - global route

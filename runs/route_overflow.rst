@@ -165,10 +165,69 @@ M5 straps cannot be spaced out in the band: the drop on VSS keeps 0.12
 points of the top's 1.4%, and its worst point is a repeater in the band.
 Neither change was made; the target stays open.
 
+Clean run of 22d1bd0
+--------------------
+
+``make signoff`` was run from a clean clone of commit 22d1bd0, with ``build``
+empty and four threads, from 13:50 to 15:55 (2 h 05 min). It rebuilt both
+levels from synthesis; the final DEFs of the tile and the top equal those of
+5d50114's clean run byte for byte (the GDS files differ in their time
+stamps), and every figure below equals that run's.
+
+::
+
+   SIGNOFF PASS rxeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   checks: 6 passed, 0 failed
+   SIGNOFF PASS rxeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  rxeq/route/overflow  17 tracks at global route, 14 tracks in 13 gcells in congestion_post_repair.rpt (limit 0)
+   checks: 6 passed, 1 failed
+   SCAN PASS
+   RESET PASS
+   make signoff exit 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Setup at SS, sign-off
+     - +20.5 ps
+     - +5.6 ps
+   * - Hold at FF and SS, sign-off
+     - +5.6 / +13.2 ps
+     - +6.5 / +27.3 ps
+   * - Flat timing, worst setup and hold over both modes and three corners
+     - +20.5 / +5.7 ps
+     - +1.1 / +5.5 ps
+   * - Clock insertion at SS and skew at SS / TT / FF, the project's check
+     - 186.7 ps; 11.9 / 8.3 / 9.8 ps
+     - 594.9 ps; 81.4 / 61.1 / 54.7 ps
+   * - Port skew at SS / TT / FF, sign-off
+     - 3.8 ps at SS
+     - 34.1 / 25.8 / 23.0 ps
+   * - Static drop, VDD / VSS
+     - 0.41%
+     - 1.157% / 1.2753%
+   * - Worst slew at SS
+     -
+     - 294.8 ps at ``u_inport/_0775_/A``
+   * - Liberty views against the layout, worst arc
+     - 0.5 ps
+     - 3.7 ps
+   * - Global-route overflow
+     - 0
+     - 17 tracks (14 after the reroute)
+   * - Power, sign-off's workload
+     - 11.5 mW
+     - 168.5 mW
+
 What was not run
 ----------------
 
 * No attempt was taken through detailed routing and sign-off; each was
   judged at global route, where all of them lost.
+* No change of the band's contents or of the architecture's buses was
+  tried.
 * The crossing count reads the final layout's wires, not the global router's
   demand, and counts straps and rails in the tracks.

@@ -11,49 +11,53 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
 ![Routed top: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
 
-**Status: both levels pass the sign-off command (SIGNOFF PASS), its release
-bars and every check of the project's; figures from the clean `make signoff`
-of commit 5d50114 (`runs/port_buffers.rst`), which ended with exit status 0.**
+**Status: both levels pass the sign-off command (SIGNOFF PASS) and its
+release bars, and every check of the project's but one: the top's global
+route leaves 17 tracks of overflow, against none. Figures from the clean
+`make signoff` of commit 22d1bd0 (`runs/route_overflow.rst`), which ended
+with exit status 2 on that listed miss.**
 Both levels are routed and streamed to GDS at full size (`TAPS` = 4). The tile
 (28 checks) and the top (30 checks: setup, hold, port skew, slew, static IR
 drop, DRC, LVS, equivalence, gate-level runs, coverage and mutants among
 them) pass, and so do the project's flat timing, clock, threshold-voltage,
 latency and Liberty checks, the scan shift through all eight chains and the
 resets from X. `signoff run --release` passes at both levels on the same
-layouts. The block's Liberty views, open in release 1.0 at 17.0 ps, agree
-with the routed layout within 3.7 ps, since every input with more than 50 um
-of wire from its pin now has a buffer beside the pin; `signoff/pending` is
-empty. Still open: global route leaves 17 tracks of overflow, which detailed
-routing closes (no violations), so the target of no overflow is not met; the
-top's clock insertion at SS is 594.9 ps, 0.1 ps inside its 595 ps limit; the
-flat timing keeps 1.1 ps on the soft-value output `soft_data[54]`, whose path
-runs over 314 um of wire through repair cells under tile 4 to a port 2 um
-from its tile's pin. After RTL freeze the gather was split in two halves on
-the sign-off setup report; the outlines are derived in the plan.
+layouts. The block's Liberty views agree with the routed layout within
+3.7 ps. Open: the project's check `rxeq/route/overflow` fails on the 17
+tracks, which detailed routing closes (no violations); it stands in
+`signoff/pending` after three attempts that missed, since the north band's
+wires fill 53 to 82% of its horizontal tracks along its whole length inside
+the frozen outline. Thin but met: the top's clock insertion at SS is
+594.9 ps, 0.1 ps inside its 595 ps limit; the flat timing keeps 1.1 ps on
+the soft-value output `soft_data[54]`, whose path runs over 314 um of wire
+through repair cells under tile 4 to a port 2 um from its tile's pin; the
+drop on VSS keeps 0.12 points of the top's 1.4%. After RTL freeze the gather
+was split in two halves on the sign-off setup report; the outlines are
+derived in the plan.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, clean run, commit 5d50114 |
-| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, clean run, commit 5d50114 |
-| Compute clock at SS, top | 888.889 ps | WNS +5.6 ps routed, hold +27.3 / +6.5 ps at SS / FF | top sign-off, clean run, commit 5d50114 |
-| Flat timing, top | 0 ps at SS, TT, FF | setup +1.1 ps, hold +5.5 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, clean run, commit 5d50114 |
-| Tile utilization | 58% | 57.70% after placement | tile flow, clean run, commit 5d50114 |
-| Top utilization | 53% | 54.30% after placement | top flow, clean run, commit 5d50114 |
+| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, clean run, commit 22d1bd0 |
+| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, clean run, commit 22d1bd0 |
+| Compute clock at SS, top | 888.889 ps | WNS +5.6 ps routed, hold +27.3 / +6.5 ps at SS / FF | top sign-off, clean run, commit 22d1bd0 |
+| Flat timing, top | 0 ps at SS, TT, FF | setup +1.1 ps, hold +5.5 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, clean run, commit 22d1bd0 |
+| Tile utilization | 58% | 57.70% after placement | tile flow, clean run, commit 22d1bd0 |
+| Top utilization | 53% | 54.30% after placement | top flow, clean run, commit 22d1bd0 |
 | Cells, tile / block as placed | about 26,000 / 225,000 | 22,005 / 220,587 | `runs/trial_synthesis.rst`, commit 4bf406d |
-| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, clean run, commit 5d50114 |
-| Tile clock insertion, skew | 350 ps, 80 ps | 186.7 ps at SS, skew 11.9 ps | `make LEVEL=rxeq_tile checks`, clean run, commit 5d50114 |
-| Block insertion, skew | 595 ps, 100 ps | 594.9 ps at SS (0.1 ps margin), skew 81.4 / 61.1 / 54.7 ps at SS / TT / FF | `make LEVEL=rxeq checks`, clean run, commit 5d50114 |
-| Port skew, block | 44.4 ps | 34.1 / 25.8 / 23.0 ps at SS / TT / FF | top sign-off, clean run, commit 5d50114 |
-| Static IR drop, tile share | 0.6% | 0.41% | tile sign-off, clean run, commit 5d50114 |
-| Static IR drop, top share | 1.4% | 1.157% VDD, 1.2753% VSS | top sign-off, clean run, commit 5d50114 |
-| Slew, data pins | 320 ps | no pin over at SS, TT or FF (worst 294.8 ps at SS) | top sign-off, clean run, commit 5d50114 |
-| Top routing | no overflow, no violations | 17 tracks of overflow at global route (open), no violations after detailed route, DRC and LVS pass | top flow and sign-off, clean run, commit 5d50114 |
-| Liberty views against the layout | 10 ps | tile 0.5 ps; block 3.7 ps | `make checks`, clean run, commit 5d50114 |
-| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks`, clean run, commit 5d50114 |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off, clean run, commit 5d50114 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off, clean run, commit 5d50114 |
+| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, clean run, commit 22d1bd0 |
+| Tile clock insertion, skew | 350 ps, 80 ps | 186.7 ps at SS, skew 11.9 ps | `make LEVEL=rxeq_tile checks`, clean run, commit 22d1bd0 |
+| Block insertion, skew | 595 ps, 100 ps | 594.9 ps at SS (0.1 ps margin), skew 81.4 / 61.1 / 54.7 ps at SS / TT / FF | `make LEVEL=rxeq checks`, clean run, commit 22d1bd0 |
+| Port skew, block | 44.4 ps | 34.1 / 25.8 / 23.0 ps at SS / TT / FF | top sign-off, clean run, commit 22d1bd0 |
+| Static IR drop, tile share | 0.6% | 0.41% | tile sign-off, clean run, commit 22d1bd0 |
+| Static IR drop, top share | 1.4% | 1.157% VDD, 1.2753% VSS | top sign-off, clean run, commit 22d1bd0 |
+| Slew, data pins | 320 ps | no pin over at SS, TT or FF (worst 294.8 ps at SS) | top sign-off, clean run, commit 22d1bd0 |
+| Top routing | no overflow, no violations | 17 tracks of overflow at global route (open: `rxeq/route/overflow` fails, listed), no violations after detailed route, DRC and LVS pass | top flow and sign-off, clean run, commit 22d1bd0 |
+| Liberty views against the layout | 10 ps | tile 0.5 ps; block 3.7 ps | `make checks`, clean run, commit 22d1bd0 |
+| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks`, clean run, commit 22d1bd0 |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off, clean run, commit 22d1bd0 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off, clean run, commit 22d1bd0 |
 
 ## Building and testing
 
@@ -112,8 +116,11 @@ top's repair stage and run each repair round in a session of its own; the
 clean `make signoff` of commit 943f8f2 closed the static drop, and the top
 passes the sign-off command (`runs/straps_signoff.rst`). Commit 5d50114
 buffers the long inputs at their pins, and its clean `make signoff` passes
-every check at both levels (`runs/port_buffers.rst`). The insertion margin
-and the global-route overflow stay as above.
+every check at both levels (`runs/port_buffers.rst`). Commit 22d1bd0 adds
+the project's check on global-route overflow, which fails at the top and is
+listed; its clean `make signoff` rebuilt the same layouts, their DEFs byte
+for byte (`runs/route_overflow.rst`). The insertion margin and the
+global-route overflow stay as above.
 
 ## Documents
 
@@ -126,3 +133,4 @@ and the global-route overflow stay as above.
 - [runs/release.rst](runs/release.rst): the release run of version 1.0
 - [runs/straps_signoff.rst](runs/straps_signoff.rst): the clean sign-off run with the tiles' straps
 - [runs/port_buffers.rst](runs/port_buffers.rst): the inputs' buffers at their pins and the clean sign-off run of commit 5d50114
+- [runs/route_overflow.rst](runs/route_overflow.rst): the global-route overflow, its check, the attempts at it and the clean sign-off run of commit 22d1bd0
