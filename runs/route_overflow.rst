@@ -97,6 +97,15 @@ layer, straps and rails included:
      - 92
      - 81
 
+The 299 nets that cross x = 130.2 um there, over tile 0, traced back
+through their buffers in the final netlist to the register or port that
+drives them (``runs/band_nets.py``): 83 of the transport pipeline, 66 of
+the coefficient broadcast, 64 of the delay buffer's output on its way to
+the tiles, 25 sample inputs from their pins, 24 of the gather, 12 of the
+tone references, and 25 others (port logic, scan enable, the tiles' reset).
+All of these are the plan's east-west traffic, and their repeaters and
+pipeline registers can stand nowhere but in the band's rows.
+
 The band's wires fill 53 to 82% of its M2, M4 and M6 tracks along its whole
 length, before the M2 rails (one track in seven) and the global router's 15%
 share kept for pin access on M2 to M5. Over tile 0 at x = 130.2 um, M6 carries
