@@ -145,6 +145,14 @@ Attempts
    * - Probe: a further 30% and 50% of the bands' M6 alone
      - the same
      - 194; 241
+   * - Probe: the bands' VSS M5 straps, pads and stacks moved 2.7 um east, so
+       that no column holds a pair, on the same placement
+     - ``runs/overflow_split_straps.tcl`` on the same database
+     - 9 (7 with the grid unchanged)
+   * - Probe: every M5 strap, pad and stack of both nets removed from the
+       bands, which leaves the bands' rails unfed
+     - the same
+     - 2, at x = 143.6 um beside tile 1's west edge
 
 Attempts 1 and 2 moved the global placement, and the new placements put
 more demand on the same kind of column and lost setup. Attempt 3 moved 20 to
@@ -154,7 +162,12 @@ timing that the flow's global route weighs nets by, the same database left 7
 tracks where the flow's reroute had left 14, so the figure depends on the
 router's choices as well as on the layout.
 
-The probes asked whether the bands' wires can leave the band for the M6 over
+The strap probes hold the placement fixed, which attempt 2 did not. Splitting
+the pairs left as much overflow, now at single-net columns as well; with no
+strap column at all in the bands 2 tracks remained, so the stacks tip the
+band over, but no arrangement of them that still feeds the rails removes it.
+
+The capacity probes asked whether the bands' wires can leave the band for the M6 over
 the tiles, which has room over the tiles' middle. They cannot at any useful
 rate: taking capacity from the bands raised the overflow in proportion, M6
 alone included, since nearly every wire there ends at a cell of the band
