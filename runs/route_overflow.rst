@@ -244,6 +244,15 @@ stamps), and every figure below equals that run's.
      - 11.5 mW
      - 168.5 mW
 
+Once it had ended, ``signoff run --release`` was run in its checkout on the
+same build, the tile (16:01 to 16:22) and then the top (16:22 to 17:06),
+each into a folder of its own:
+
+::
+
+   SIGNOFF PASS rxeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 What was not run
 ----------------
 
