@@ -6,8 +6,9 @@ after detailed routing, from a clean build at the pinned thread count. The
 clean runs of 943f8f2 and 5d50114 route with no violation after detailed
 routing, and sign-off's routing, DRC and LVS checks pass, but global route
 leaves 17 tracks of overflow. This record covers the check that now judges
-the target, the cause as far as it was measured, the third attempt at a fix
-and a probe that bounds what the layout can do inside the frozen outline.
+the target, the cause as far as it was measured, the third attempt at a fix,
+probes that bound what the layout can do inside the frozen outline, and the
+clean sign-off run of the commit that added the check.
 The target stays open, in ``signoff/pending``.
 
 The check
@@ -50,12 +51,13 @@ transport pipeline's bits (``u_transport/chain``), the repair's repeaters on
 the east-west buses and the port registers' nets.
 
 The cells are not crowded there. Cell area over the band's rows, in bins of
-20 um by five rows on the global-route database of 5d50114, is 10 to 58% east
-of the west region (75 to 107% in the west region itself). The wires are: the
+20 um by five rows on the global-route database of 5d50114
+(``runs/band_density.tcl``), is at most 61% of a bin east of the west region,
+against up to 107% in the west region itself. The wires are crowded: the
 routed wires that cross a vertical line through the north band (its 24 rows
-and the strip above them, y = 103.41 to 110.16 um), counted on the final layout of 5d50114 with
-``runs/band_crossings.py``, against the band's tracks on each horizontal
-layer, straps and rails included:
+and the strip above them, y = 103.41 to 110.16 um), counted on the final
+layout of 5d50114 with ``runs/band_crossings.py``, against the band's tracks
+on each horizontal layer, straps and rails included:
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +112,8 @@ The band's wires fill 53 to 82% of its M2, M4 and M6 tracks along its whole
 length, before the M2 rails (one track in seven) and the global router's 15%
 share kept for pin access on M2 to M5. Over tile 0 at x = 130.2 um, M6 carries
 22 to 29 wires in each 2 um below the band down to y = 90 um, of 31 tracks,
-and 4 to 13 over the tile's middle.
+and 4 to 13 over the tile's middle (``runs/band_crossings.py`` with
+``--profile``).
 
 Attempts
 --------
