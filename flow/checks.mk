@@ -1,6 +1,7 @@
 # Sign-off checks of the project's own
 
-.PHONY: checks check-clocks flat-timing check-vt check-overflow check-latency check-liberty check-liberty-bad pin-report
+.PHONY: checks check-clocks flat-timing check-vt check-overflow check-latency check-liberty check-liberty-bad check-handoff-sdc \
+  check-handoff-sdc-bad pin-report
 
 CHECKS_OUT ?= $(BUILD)/checks
 CONSTRAINTS ?= constraints
@@ -140,6 +141,45 @@ check-liberty-bad:
 	  --by 25 -o $(LIBERTY_BAD)
 	@$(call liberty_check,$(TILE),SS,$(LIBERTY_BAD))
 
+# The hand-off's stand-alone constraints timed in a plain timer with the hand-off's files alone, at SS and FF in each mode,
+# against the flow's final timing of the same layout, port group by port group
+PLAIN_TIMER := sta
+HANDOFF_SDC_CORNERS := SS FF
+handoff_sdc_file = $(VIEW_DIR)/$(1)/$(1)_$(2)_$(3).sdc
+define handoff_sdc_session
+{ mkdir -p $(CHECKS_OUT)/logs; \
+  CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_OUT=$(CHECKS_OUT)/$(1)_$(2)_$(3)_handoff_slacks.tsv \
+  CHECK_LIBS="$(call handoff_libs,$(1),$(3)) $(foreach block,$(BLOCKS_$(1)),$(VIEW_DIR)/$(block)/$(block)_$(if $(filter shift,$(2)),shift_)$(3).lib)" \
+  CHECK_NETLISTS=$(VIEW_DIR)/$(1)/$(1).v CHECK_SPEF=$(VIEW_DIR)/$(1)/$(1)_$(3).spef \
+  $(PLAIN_TIMER) -no_init -exit scripts/handoff_sdc_check.tcl > $(CHECKS_OUT)/logs/handoff_sdc_$(1)_$(2)_$(3).log 2>&1; \
+  status=$$?; \
+  grep -E "^(FAIL|Error|sdc_check: )" $(CHECKS_OUT)/logs/handoff_sdc_$(1)_$(2)_$(3).log; \
+  test $$status -eq 0; }
+endef
+define handoff_sdc_compare
+python3 scripts/handoff_sdc_compare.py \
+  --flow $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)_$(mode)_flow_slacks.tsv) \
+  --flow-no-crpr $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)_$(mode)_flow_slacks_no_crpr.tsv) \
+  --handoff $(2) -o $(CHECKS_OUT)/$(1)_handoff_sdc.tsv
+endef
+
+check-handoff-sdc:
+	@rm -f $(CHECKS_OUT)/$(LEVEL)_*_handoff_slacks.tsv
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	  $(call handoff_sdc_session,$(LEVEL),$(mode),$(corner),$(call handoff_sdc_file,$(LEVEL),$(mode),$(corner))) || true;))
+	@$(call handoff_sdc_compare,$(LEVEL),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	  $(CHECKS_OUT)/$(LEVEL)_$(mode)_$(corner)_handoff_slacks.tsv)))
+
+# The same on the tile's functional constraints at SS with the north inputs' budget 10 ps later, which it must fail
+HANDOFF_SDC_BAD := $(CHECKS_OUT)/handoff_sdc_bad/$(TILE)_func_SS.sdc
+check-handoff-sdc-bad: override CHECKS_OUT := $(CHECKS_OUT)/handoff_sdc_bad
+check-handoff-sdc-bad:
+	@mkdir -p $(CHECKS_OUT)
+	@sed 's/-max \[expr {250 + /-max [expr {260 + /' $(call handoff_sdc_file,$(TILE),func,SS) > $(HANDOFF_SDC_BAD)
+	@diff $(call handoff_sdc_file,$(TILE),func,SS) $(HANDOFF_SDC_BAD) || true
+	@$(call handoff_sdc_session,$(TILE),func,SS,$(HANDOFF_SDC_BAD))
+	@$(call handoff_sdc_compare,$(TILE),$(CHECKS_OUT)/$(TILE)_func_SS_handoff_slacks.tsv)
+
 # East and west partners in the tile's abstract, and the block's pins by edge and slot when the checks run at the top
 pin-report:
 	@python3 scripts/pin_report.py $(VIEW_DIR)/$(TILE)/$(TILE).lef --macro $(TILE) --layer $(PAIR_LAYER)
@@ -149,7 +189,8 @@ pin-report:
 # so that a miss can stand in the pending list as a row of the project's own. The latency runs from the top's
 # delay buffer through the tile to the top's soft-value port, so it is checked with the top, whose netlist
 # the tile's part of a clean make signoff has not yet built.
-LEVEL_CHECKS := check-clocks flat-timing check-vt check-overflow $(if $(filter rxeq,$(LEVEL)),check-latency) check-liberty pin-report
+LEVEL_CHECKS := check-clocks flat-timing check-vt check-overflow $(if $(filter rxeq,$(LEVEL)),check-latency) check-liberty \
+  check-handoff-sdc pin-report
 
 checks:
 	@$(if $(filter rxeq,$(LEVEL)),,echo "checks: check-latency is checked with the top, not at $(LEVEL)";) \

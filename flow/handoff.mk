@@ -15,7 +15,7 @@ HANDOFF_SUPPLY_LAYERS_rxeq := M8 M9
 
 handoff_results = $(HANDOFF_SRC)/$(1)/orfs/results/asap7/$(1)/base
 handoff_inputs = $(HANDOFF_SRC)/$(1)/final/$(1).def $(HANDOFF_SRC)/$(1)/final/$(1).gds \
-  $(call handoff_results,$(1))/6_final.v $(call handoff_results,$(1))/6_final.spef \
+  $(call handoff_results,$(1))/6_final.v $(call handoff_results,$(1))/6_final.spef $(call handoff_results,$(1))/6_final.odb \
   $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS)/$(1)_$(mode).sdc)
 
 # Libraries of one corner, macros last, and the abstracts that a level's DEF needs
@@ -47,6 +47,28 @@ DESIGN=$(1) VIEW=$(2) TECH_LEF=$(HANDOFF_TECH) VIEW_LEFS="$(call handoff_lefs,$(
   && grep -h "^handoff:" $(HANDOFF_WORK)/$(1)_$(2).log;
 endef
 
+# Reference timing of one level and mode in the flow's timer, with the flow's libraries and the blocks' flow views:
+# $(1) level, $(2) mode, $(3) corners loaded together, $(4) name of the session
+handoff_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+handoff_flow_libs = $(call handoff_libs,$(1),$(call handoff_corner,$(2))) \
+  $(foreach block,$(BLOCKS_$(1)),$(HANDOFF_SRC)/$(block)/views/$(block)_$(2).lib)
+define handoff_reference
+REF_LEVEL=$(1) REF_MODE=$(2) REF_CORNERS="$(3)" $(foreach corner,$(3),REF_LIBS_$(corner)="$(call handoff_flow_libs,$(1),$(corner))") \
+  REF_DB=$(call handoff_results,$(1))/6_final.odb REF_SPEF=$(call handoff_results,$(1))/6_final.spef \
+  REF_SDC=$(CONSTRAINTS)/$(1)_$(2).sdc REF_OUT=$(HANDOFF_WORK)/$(1)_$(2)_$(4) \
+  $(call layout_script,scripts/handoff_reference.tcl,$(HANDOFF_WORK)/$(1)_$(2)_$(4).log) \
+  && grep -h "^reference:" $(HANDOFF_WORK)/$(1)_$(2)_$(4).log;
+endef
+
+# Stand-alone constraints of one level, mode and corner, with the budgets' reference as numbers
+define handoff_sdc
+python3 scripts/handoff_sdc.py $(CONSTRAINTS)/$(1)_$(2).sdc --clocks $(HANDOFF_WORK)/$(1)_$(2)_$(4)_clocks.tsv \
+  --level $(1) --mode $(2) --corner $(3) -o $(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).sdc \
+  && printf '%s\t%s\n' $(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).sdc \
+    "$(CONSTRAINTS)/$(1)_$(2).sdc $(call handoff_results,$(1))/6_final.odb $(call handoff_results,$(1))/6_final.spef" \
+    >> $(HANDOFF_WORK)/sources.tsv;
+endef
+
 # Every view of one level
 define handoff_level
 	@echo "handoff: $(1)"
@@ -54,7 +76,9 @@ define handoff_level
 	@$(call handoff_copy,$(HANDOFF_SRC)/$(1)/final/$(1).gds,$(HANDOFF_OUT)/$(1)/$(1).gds)
 	@$(call handoff_copy,$(call handoff_results,$(1))/6_final.v,$(HANDOFF_OUT)/$(1)/$(1).v)
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(call handoff_results,$(1))/6_final.spef,$(HANDOFF_OUT)/$(1)/$(1)_$(corner).spef);)
-	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,$(CONSTRAINTS)/$(1)_$(mode).sdc,$(HANDOFF_OUT)/$(1)/$(1)_$(mode).sdc);)
+	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_reference,$(1),$(mode),slow fast,flow) \
+	  $(call handoff_reference,$(1),$(mode),typical,typical) \
+	  $(call handoff_sdc,$(1),$(mode),SS,flow) $(call handoff_sdc,$(1),$(mode),FF,flow) $(call handoff_sdc,$(1),$(mode),TT,typical))
 	@DESIGN=$(1) VIEW=lef TECH_LEF=$(HANDOFF_TECH) VIEW_LEFS="$(call handoff_lefs,$(1))" VIEW_DEF=$(HANDOFF_SRC)/$(1)/final/$(1).def \
 	  VIEW_OUT=$(HANDOFF_WORK)/$(1)_abstract.lef $(call layout_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/$(1)_lef.log)
 	@$(if $(HANDOFF_SUPPLY_LAYERS_$(1)),\
