@@ -76,7 +76,7 @@ $(BUILD)/fill.def: $(BUILD)/fill.sha
 fill: $(BUILD)/fill.def
 
 # Final layout: extraction, timing at both corners and the GDS, with the hardened blocks' GDS merged
-$(BUILD)/final.sha: FORCE $(BUILD)/fill.def
+$(BUILD)/final.sha: FORCE $(BUILD)/fill.def $(BLOCK_GDS)
 	$(call stamp,$(BUILD)/fill.def $(LAYOUT) $(BLOCK_GDS))
 
 $(BUILD)/final/$(LEVEL).def: $(BUILD)/final.sha
