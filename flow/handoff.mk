@@ -25,6 +25,8 @@ handoff_lefs = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,
   $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef) \
   $(foreach block,$(BLOCKS_$(1)),$(HANDOFF_OUT)/$(block)/$(block).lef)
 HANDOFF_TECH := $(LEF_DIR)/asap7_tech_1x_201209.lef
+# Standard cells of every threshold, which the merged GDS must hold unchanged
+HANDOFF_CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 
 # Copy one file into the hand-off and note where it came from: $(1) source, $(2) file
 define handoff_copy
@@ -84,7 +86,7 @@ handoff:
 	  echo "handoff: the block's abstract is not built with HANDOFF_LEVELS = $(HANDOFF_LEVELS), so not checked")
 	@$(if $(and $(filter rxeq,$(HANDOFF_LEVELS)),$(filter rxeq_tile,$(HANDOFF_LEVELS))),\
 	  python3 scripts/handoff_gds_check.py $(HANDOFF_OUT)/rxeq/rxeq.gds --top rxeq \
-	    --block rxeq_tile 8 $(HANDOFF_OUT)/rxeq_tile/rxeq_tile.gds,\
+	    --block rxeq_tile 8 $(HANDOFF_OUT)/rxeq_tile/rxeq_tile.gds --library $(HANDOFF_CELL_GDS),\
 	  echo "handoff: the merged GDS needs both levels, HANDOFF_LEVELS = $(HANDOFF_LEVELS), so not checked")
 	@python3 scripts/handoff_manifest.py $(HANDOFF_OUT) --sources $(HANDOFF_WORK)/sources.tsv \
 	  --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) -o $(HANDOFF_OUT)/manifest.tsv
