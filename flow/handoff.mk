@@ -31,20 +31,25 @@ define handoff_copy
 cp $(1) $(2) && printf '%s\t%s\n' $(2) $(1) >> $(HANDOFF_WORK)/sources.tsv
 endef
 
-# Liberty of one level at one corner, in a session of its own. A level with blocks is linked flat from the netlists.
+# Liberty of one level at one corner and mode, in a session of its own. A level with blocks is linked flat from the netlists.
+# The functional view keeps the name without its mode.
+handoff_view = $(1)_$(if $(filter-out func,$(3)),$(3)_)$(2)
+HANDOFF_SCAN_PORTS := scan_en 'scan_in[*]' 'scan_out[*]'
 handoff_timing_sources = $(if $(BLOCKS_$(1)),$(foreach level,$(1) $(BLOCKS_$(1)),$(call handoff_results,$(level))/6_final.v \
   $(call handoff_results,$(level))/6_final.spef),$(HANDOFF_SRC)/$(1)/final/$(1).def $(call handoff_results,$(1))/6_final.spef)
 define handoff_timing
-DESIGN=$(1) VIEW=$(2) TECH_LEF=$(HANDOFF_TECH) VIEW_LEFS="$(call handoff_lefs,$(1))" \
+DESIGN=$(1) VIEW=$(2) VIEW_MODE=$(3) TECH_LEF=$(HANDOFF_TECH) VIEW_LEFS="$(call handoff_lefs,$(1))" \
   VIEW_DEF=$(HANDOFF_SRC)/$(1)/final/$(1).def VIEW_SPEF=$(call handoff_results,$(1))/6_final.spef \
-  VIEW_SDC=$(CONSTRAINTS)/$(1)_func.sdc VIEW_SDC_COPY=$(HANDOFF_WORK)/$(1)_$(2).sdc \
-  VIEW_LIBS="$(call handoff_libs,$(1),$(2))" VIEW_CLOCKS=$(HANDOFF_WORK)/$(1)_$(2)_clocks.tsv \
+  VIEW_SDC=$(CONSTRAINTS)/$(1)_$(3).sdc VIEW_SDC_COPY=$(HANDOFF_WORK)/$(call handoff_view,$(1),$(2),$(3)).sdc \
+  VIEW_LIBS="$(call handoff_libs,$(1),$(2))" VIEW_CLOCKS=$(HANDOFF_WORK)/$(call handoff_view,$(1),$(2),$(3))_clocks.tsv \
   $(if $(BLOCKS_$(1)),VIEW_NETLISTS="$(call handoff_results,$(1))/6_final.v $(foreach block,$(BLOCKS_$(1)),$(call handoff_results,$(block))/6_final.v)" \
     VIEW_BLOCK_SPEF="$(foreach block,$(BLOCKS_$(1)),$(block) $(call handoff_results,$(block))/6_final.spef)") \
-  VIEW_OUT=$(HANDOFF_OUT)/$(1)/$(1)_$(2).lib \
-  $(call layout_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/$(1)_$(2).log) \
-  && printf '%s\t%s\n' $(HANDOFF_OUT)/$(1)/$(1)_$(2).lib "$(call handoff_timing_sources,$(1))" >> $(HANDOFF_WORK)/sources.tsv \
-  && grep -h "^handoff:" $(HANDOFF_WORK)/$(1)_$(2).log;
+  VIEW_OUT=$(HANDOFF_OUT)/$(1)/$(call handoff_view,$(1),$(2),$(3)).lib \
+  $(call layout_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/$(call handoff_view,$(1),$(2),$(3)).log) \
+  && printf '%s\t%s\n' $(HANDOFF_OUT)/$(1)/$(call handoff_view,$(1),$(2),$(3)).lib "$(call handoff_timing_sources,$(1))" >> $(HANDOFF_WORK)/sources.tsv \
+  && grep -h "^handoff:" $(HANDOFF_WORK)/$(call handoff_view,$(1),$(2),$(3)).log \
+  $(if $(filter shift,$(3)),&& { python3 scripts/handoff_view_arcs.py $(HANDOFF_OUT)/$(1)/$(call handoff_view,$(1),$(2),$(3)).lib \
+    --ports $(HANDOFF_SCAN_PORTS) || exit 1; });
 endef
 
 # Every view of one level
@@ -62,7 +67,7 @@ define handoff_level
 	    --supply-layers $(HANDOFF_SUPPLY_LAYERS_$(1)) -o $(HANDOFF_OUT)/$(1)/$(1).lef,\
 	  cp $(HANDOFF_WORK)/$(1)_abstract.lef $(HANDOFF_OUT)/$(1)/$(1).lef)
 	@printf '%s\t%s\n' $(HANDOFF_OUT)/$(1)/$(1).lef $(HANDOFF_SRC)/$(1)/final/$(1).def >> $(HANDOFF_WORK)/sources.tsv
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(1),$(corner)))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(1),$(corner),$(mode))))
 	@{ head -1 $(HANDOFF_WORK)/$(1)_SS_clocks.tsv; $(foreach corner,$(HANDOFF_CORNERS),tail -n +2 $(HANDOFF_WORK)/$(1)_$(corner)_clocks.tsv;) } \
 	  > $(HANDOFF_OUT)/$(1)/$(1)_clocks.tsv
 	@printf '%s\t%s\n' $(HANDOFF_OUT)/$(1)/$(1)_clocks.tsv "$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).lib)" >> $(HANDOFF_WORK)/sources.tsv

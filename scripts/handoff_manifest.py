@@ -62,7 +62,7 @@ def main():
             if missing:
                 print(f"FAIL  manifest: source {missing[0]} of {path} is gone")
                 failures += 1
-            rows.append((path, level, tags[0] if tags else "all", sha256(path), sources[path], commit, tree))
+            rows.append((path, level, " ".join(tags) if tags else "all", sha256(path), sources[path], commit, tree))
     for path in sources:
         if not os.path.exists(path):
             print(f"FAIL  manifest: {path} was written but is missing")
@@ -73,6 +73,7 @@ def main():
         wanted = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_clocks.tsv"]
         wanted += [f"{level}_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
         wanted += [f"{level}_{mode}.sdc" for mode in args.modes]
+        wanted += [f"{level}_{mode}_{corner}.lib" for mode in args.modes if mode != "func" for corner in args.corners]
         present = {os.path.basename(row[0]) for row in rows if row[1] == level}
         for name in wanted:
             if name not in present:

@@ -2,6 +2,7 @@
 
 set design $::env(DESIGN)
 set view $::env(VIEW)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set out $::env(VIEW_OUT)
 
 # Stop on the first missing input
@@ -41,7 +42,9 @@ if {$view eq "lef"} {
 }
 
 # Load this corner alone. With several loaded, every view takes the slow clock-to-output.
-puts "handoff: $design at $view"
+set label [expr {$mode eq "func" ? $view : "$mode $view"}]
+set library [expr {$mode eq "func" ? "${design}_$view" : "${design}_${mode}_$view"}]
+puts "handoff: $design at $label"
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -74,11 +77,20 @@ set source [open $::env(VIEW_SDC)]
 set lines [split [read $source] \n]
 close $source
 set drivers [lsearch -all -regexp $lines {^\s*set_driving_cell\s.*-lib_cell}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s.*-lib_cell}]
+
+# Free scan_en in the shift view. The mode holds it at 1, which would leave the port without the setup
+# and hold that the integrator needs to time its switch between capture and shift.
+set held {}
+if {$mode eq "shift"} {
+  set held [lsearch -all -regexp $lines {^\s*set_case_analysis\s.*\[get_ports\s+scan_en\]}]
+  set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis\s.*\[get_ports\s+scan_en\]}]
+}
 set sdc $::env(VIEW_SDC_COPY)
 set sink [open $sdc w]
-puts $sink [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s.*-lib_cell}] \n]
+puts $sink [join $lines \n]
 close $sink
-puts "handoff: [llength $drivers] driving cell lines left out of $sdc"
+puts "handoff: [llength $drivers] driving cell lines and [llength $held] scan_en case analysis lines left out of $sdc"
 
 # Read them behind the built tree, then the parasitics again, since the loads were set after the first read
 set ::clock_tree_built 1
@@ -87,7 +99,7 @@ set_propagated_clock [all_clocks]
 read_parasitics
 
 # Insertion of each clock at its registers, which the model carries as the clock pin's clock tree arcs
-puts [format "handoff: %s setup %.1f ps, hold %.1f ps" $view [worst_slack -max] [worst_slack -min]]
+puts [format "handoff: %s setup %.1f ps, hold %.1f ps" $label [worst_slack -max] [worst_slack -min]]
 report_clock_latency -digits 1
 
 # Mean arrival of each clock at its registers, from which the port budgets count
@@ -100,5 +112,5 @@ foreach clock [all_clocks] {
 }
 close $file
 
-write_timing_model -library_name ${design}_$view -cell_name $design $out
+write_timing_model -library_name $library -cell_name $design $out
 puts "handoff: wrote $out"
