@@ -1,6 +1,6 @@
 # Sign-off checks of the project's own
 
-.PHONY: checks check-clocks flat-timing check-vt check-overflow check-latency check-liberty check-liberty-bad pin-report
+.PHONY: checks check-clocks flat-timing check-vt check-overflow check-latency check-liberty check-liberty-bad check-liberty-shift-bad pin-report
 
 CHECKS_OUT ?= $(BUILD)/checks
 CONSTRAINTS ?= constraints
@@ -92,9 +92,10 @@ check-latency: $(LATENCY_JSON) $(PACKAGE)
 VIEW_LEVELS ?= $(TILE) $(filter-out $(TILE),$(LEVEL))
 VIEW_DIR ?= $(HANDOFF_OUT)
 
-# Liberty of each level at each corner against the level as routed: its ports and clock insertion timed in the layout,
-# then through the view
-liberty_view = $(VIEW_DIR)/$(1)/$(1)_$(2).lib
+# Liberty of each level at each corner and mode against the level as routed: its ports and clock insertion timed in the
+# layout, then through the view. The functional view is named without its mode.
+liberty_name = $(if $(filter-out func,$(2)),$(2)_)$(1)
+liberty_view = $(VIEW_DIR)/$(1)/$(1)_$(call liberty_name,$(2),$(3)).lib
 liberty_libs = $(foreach vt,LVT RVT SLVT,$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(2)_nldm_2*.lib*))) \
   $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 liberty_results = $(HANDOFF_SRC)/$(1)/orfs/results/asap7/$(1)/base
@@ -105,30 +106,33 @@ liberty_layout = $(if $(BLOCKS_$(1)),\
     CHECK_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)") \
   CHECK_SPEF=$(call liberty_results,$(1))/6_final.spef
 
-# One step of the check: $(1) level, $(2) corner, $(3) step, $(4) inputs. It shows the script's own lines.
+# One step of the check: $(1) level, $(2) corner, $(3) step, $(4) inputs, $(5) mode. It shows the script's own lines.
 define liberty_session
 { mkdir -p $(CHECKS_OUT)/logs; \
-  CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_STEP=$(3) CHECK_OUT=$(CHECKS_OUT) CHECK_ARC_LIMIT=$(ARC_LIMIT) \
-  CHECK_SDC=$(CONSTRAINTS)/$(1)_func.sdc $(4) \
-  $(PNR_TOOL) -no_init -threads $(THREADS) -exit scripts/check_liberty.tcl > $(CHECKS_OUT)/logs/check_liberty_$(1)_$(3)_$(2).log 2>&1; \
+  CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(5) CHECK_STEP=$(3) CHECK_OUT=$(CHECKS_OUT) CHECK_ARC_LIMIT=$(ARC_LIMIT) \
+  CHECK_SDC=$(CONSTRAINTS)/$(1)_$(5).sdc $(4) \
+  $(PNR_TOOL) -no_init -threads $(THREADS) -exit scripts/check_liberty.tcl > $(CHECKS_OUT)/logs/check_liberty_$(1)_$(5)_$(3)_$(2).log 2>&1; \
   status=$$?; \
-  grep -E "^(ok |FAIL|[a-z_]+: |Error|\[ERROR)" $(CHECKS_OUT)/logs/check_liberty_$(1)_$(3)_$(2).log; \
+  grep -E "^(ok |FAIL|[a-z_]+: |Error|\[ERROR)" $(CHECKS_OUT)/logs/check_liberty_$(1)_$(5)_$(3)_$(2).log; \
   test $$status -eq 0; }
 endef
 
-# Both steps at one corner, on a view that must be as new as the layout it was written from: $(1) level, $(2) corner, $(3) view
+# Both steps at one corner and mode, on a view that must be as new as the layout it was written from:
+# $(1) level, $(2) corner, $(3) view, $(4) mode
 define liberty_check
-{ test -f $(3) || { echo "FAIL  $(1)/liberty_arcs/$(2)/view  cannot read $(3) (make handoff writes it)"; false; }; } && \
-{ test ! $(3) -ot $(HANDOFF_SRC)/$(1)/final/$(1).def || { echo "FAIL  $(1)/liberty_arcs/$(2)/view  $(3) is older than the layout"; false; }; } && \
-$(call liberty_session,$(1),$(2),layout,CHECK_LIBS="$(call liberty_libs,$(1),$(2))" $(call liberty_layout,$(1))) && \
+{ test -f $(3) || { echo "FAIL  $(1)/liberty_arcs/$(call liberty_name,$(2),$(4))/view  cannot read $(3) (make handoff writes it)"; false; }; } && \
+{ test ! $(3) -ot $(HANDOFF_SRC)/$(1)/final/$(1).def || { echo "FAIL  $(1)/liberty_arcs/$(call liberty_name,$(2),$(4))/view  $(3) is older than the layout"; false; }; } && \
+start=$$SECONDS && \
+$(call liberty_session,$(1),$(2),layout,CHECK_LIBS="$(call liberty_libs,$(1),$(2))" $(call liberty_layout,$(1)),$(4)) && \
 $(call liberty_session,$(1),$(2),view,CHECK_TOP=$(1)_view CHECK_NETLISTS=$(CHECKS_OUT)/$(1)_view.v \
-  CHECK_LIBS="$(call liberty_libs,$(1),$(2)) $(3)")
+  CHECK_LIBS="$(call liberty_libs,$(1),$(2)) $(3)",$(4)) && \
+echo "liberty_arcs: $(1) $(4) $(2) checked in $$((SECONDS - start)) s"
 endef
 
 check-liberty:
 	@failed=0; \
-	$(foreach level,$(VIEW_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call liberty_check,$(level),$(corner),$(call liberty_view,$(level),$(corner))) || failed=1;)) \
+	$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call liberty_check,$(level),$(corner),$(call liberty_view,$(level),$(corner),$(mode)),$(mode)) || failed=1;))) \
 	exit $$failed
 
 # The same check on a copy of the tile's SS view with one setup arc moved by 25 ps, which it must fail
@@ -138,7 +142,16 @@ check-liberty-bad:
 	@mkdir -p $(dir $(LIBERTY_BAD))
 	@python3 scripts/handoff_shift_arc.py $(call liberty_view,$(TILE),SS) --pin first_slot --arc setup_rising \
 	  --by 25 -o $(LIBERTY_BAD)
-	@$(call liberty_check,$(TILE),SS,$(LIBERTY_BAD))
+	@$(call liberty_check,$(TILE),SS,$(LIBERTY_BAD),func)
+
+# The same on a copy of the tile's shift view at SS with the setup of a scan input moved by 25 ps
+LIBERTY_SHIFT_BAD := $(CHECKS_OUT)/liberty_shift_bad/$(TILE)_shift_SS.lib
+check-liberty-shift-bad: override CHECKS_OUT := $(CHECKS_OUT)/liberty_shift_bad
+check-liberty-shift-bad:
+	@mkdir -p $(dir $(LIBERTY_SHIFT_BAD))
+	@python3 scripts/handoff_shift_arc.py $(call liberty_view,$(TILE),SS,shift) --pin 'scan_in[0]' --arc setup_rising \
+	  --by 25 -o $(LIBERTY_SHIFT_BAD)
+	@$(call liberty_check,$(TILE),SS,$(LIBERTY_SHIFT_BAD),shift)
 
 # East and west partners in the tile's abstract, and the block's pins by edge and slot when the checks run at the top
 pin-report:

@@ -2,13 +2,17 @@
 
 set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set step $::env(CHECK_STEP)
 set out $::env(CHECK_OUT)
 set limit $::env(CHECK_ARC_LIMIT)
-set ports_file $out/liberty_ports_${level}_$corner.tsv
-set clocks_file $out/liberty_clocks_${level}_$corner.tsv
-set arcs_file $out/liberty_arcs_${level}_$corner.tsv
-puts "liberty_arcs: $level at $corner, $step"
+
+# Name the functional view by its corner alone, as the hand-off does
+set view_name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set ports_file $out/liberty_ports_${level}_$view_name.tsv
+set clocks_file $out/liberty_clocks_${level}_$view_name.tsv
+set arcs_file $out/liberty_arcs_${level}_$view_name.tsv
+puts "liberty_arcs: $level at $corner in $mode, $step"
 
 # The views are written with the layout flow's constraints, in which scan_en is free, so time both sides so too
 unset -nocomplain ::env(SIGNOFF_MODE)
@@ -22,20 +26,20 @@ if {$step eq "view"} {
   proc link_design {top} {
     set cell [get_lib_cells -quiet */$::level]
     if {[llength $cell] != 1} {
-      puts "FAIL  $::level/liberty_arcs/$::corner/ports  the view has no cell $::level (limit one)"
+      puts "FAIL  $::level/liberty_arcs/$::view_name/ports  the view has no cell $::level (limit one)"
       exit 1
     }
     set view_ports [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]
     set missing 0
     foreach port $::routed_ports {
       if {$port ni $view_ports} {
-        puts "FAIL  $::level/liberty_arcs/$::corner/ports/$port  missing from the view (limit every port of the routed level)"
+        puts "FAIL  $::level/liberty_arcs/$::view_name/ports/$port  missing from the view (limit every port of the routed level)"
         incr missing
       }
     }
     foreach port $view_ports {
       if {$port ni $::routed_ports && $port ni {VDD VSS}} {
-        puts "FAIL  $::level/liberty_arcs/$::corner/ports/$port  not a port of the routed level (limit none)"
+        puts "FAIL  $::level/liberty_arcs/$::view_name/ports/$port  not a port of the routed level (limit none)"
         incr missing
       }
     }
@@ -85,6 +89,7 @@ proc set_driving_cell {args} {
 
 # Read the constraints command by command. Only the view may leave out a command on inner pins or cells, which its arcs hold.
 # A bound that ignores clock latency is left out on both sides: an arc carries the block's insertion and cannot drop it.
+# The shift mode's case analysis on scan_en is left out on both sides too, since the shift view was written without it.
 set file [open $::env(CHECK_SDC)]
 set text [read $file]
 close $file
@@ -96,10 +101,12 @@ foreach line [split $text \n] {
   }
   if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency} $command]} {
     puts "liberty_arcs: both sides leave out [string trim $command]"
+  } elseif {$mode eq "shift" && [regexp {^\s*set_case_analysis\s.*\[get_ports\s+scan_en\]} $command]} {
+    puts "liberty_arcs: both sides leave out [string trim $command], as the shift view does"
   } elseif {[string trim $command] ne "" && ![string match "#*" [string trim $command]]} {
     if {[catch {uplevel #0 $command} message]} {
       if {$step ne "view"} {
-        puts "FAIL  $level/liberty_arcs/$corner/constraints  cannot apply [string trim $command]: $message"
+        puts "FAIL  $level/liberty_arcs/$view_name/constraints  cannot apply [string trim $command]: $message"
         exit 1
       }
       puts "liberty_arcs: the view leaves out [string trim $command] ($message)"
@@ -220,12 +227,12 @@ set compared 0
 dict for {port figures} $routed {
   lassign $figures direction late early
   if {![dict exists $measured $port]} {
-    report_item 0 $level/liberty_arcs/$corner/ports/$port "missing from the view" "every port"
+    report_item 0 $level/liberty_arcs/$view_name/ports/$port "missing from the view" "every port"
     continue
   }
   lassign [dict get $measured $port] view_direction view_late view_early
   if {$view_direction ne $direction} {
-    report_item 0 $level/liberty_arcs/$corner/ports/$port "$view_direction in the view, $direction as routed" "the same"
+    report_item 0 $level/liberty_arcs/$view_name/ports/$port "$view_direction in the view, $direction as routed" "the same"
     continue
   }
   set group [regsub {\[\d+\]$} $port ""]
@@ -239,8 +246,8 @@ dict for {port figures} $routed {
     incr compared
     if {$a eq "INF" || $b eq "INF"} {
       puts $table "$port\t$arc\t$a\t$b\t-\tFAIL"
-      report_item 0 $level/liberty_arcs/$corner/$arc/$port "a path on one side only (routed $a, view $b)" "$limit ps"
-      dict set worst $corner/$arc/$group [list Inf $port $a $b]
+      report_item 0 $level/liberty_arcs/$view_name/$arc/$port "a path on one side only (routed $a, view $b)" "$limit ps"
+      dict set worst $view_name/$arc/$group [list Inf $port $a $b]
       continue
     }
     set gap [expr {abs($b - $a)}]
@@ -248,9 +255,9 @@ dict for {port figures} $routed {
     puts $table [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%s" $port $arc $a $b $gap [expr {$ok ? "ok" : "FAIL"}]]
     puts [format "arc   %s %s  routed %.1f ps, view %.1f ps, %.1f ps apart" $port $arc $a $b $gap]
     if {!$ok} {
-      report_item 0 $level/liberty_arcs/$corner/$arc/$port [format "%.1f ps apart, slack %.1f ps routed and %.1f ps in the view" $gap $a $b] "$limit ps"
+      report_item 0 $level/liberty_arcs/$view_name/$arc/$port [format "%.1f ps apart, slack %.1f ps routed and %.1f ps in the view" $gap $a $b] "$limit ps"
     }
-    set key $corner/$arc/$group
+    set key $view_name/$arc/$group
     if {![dict exists $worst $key] || ([lindex [dict get $worst $key] 0] ne "Inf" && $gap > [lindex [dict get $worst $key] 0])} {
       dict set worst $key [list $gap $port $a $b]
     }
@@ -275,21 +282,21 @@ foreach line [split [string trim [read $file]] \n] {
 close $file
 dict for {key a} $routed_insertion {
   if {![dict exists $insertion $key]} {
-    report_item 0 $level/liberty_arcs/$corner/insertion/$key "no insertion in the view" "$limit ps"
+    report_item 0 $level/liberty_arcs/$view_name/insertion/$key "no insertion in the view" "$limit ps"
     continue
   }
   set b [dict get $insertion $key]
   set gap [expr {abs($b - $a)}]
   puts $table [format "%s\tinsertion\t%.2f\t%.2f\t%.2f\t%s" $key $a $b $gap [expr {$gap <= $limit ? "ok" : "FAIL"}]]
-  report_item [expr {$gap <= $limit}] $level/liberty_arcs/$corner/insertion/$key \
+  report_item [expr {$gap <= $limit}] $level/liberty_arcs/$view_name/insertion/$key \
     [format "%.1f ps apart, %.1f ps routed and %.1f ps in the view" $gap $a $b] "$limit ps"
 }
 close $table
 
 if {!$compared || ![dict size $routed_insertion]} {
-  report_item 0 $level/liberty_arcs/$corner/ports "$compared arcs and [dict size $routed_insertion] insertions compared" "every port"
+  report_item 0 $level/liberty_arcs/$view_name/ports "$compared arcs and [dict size $routed_insertion] insertions compared" "every port"
 }
-puts "liberty_arcs: $level at $corner, $compared arcs of [dict size $routed] ports compared, listed in $arcs_file"
+puts "liberty_arcs: $level at $corner in $mode, $compared arcs of [dict size $routed] ports compared, listed in $arcs_file"
 if {[llength $unconstrained]} {
   puts "liberty_arcs: no path on either side at [llength $unconstrained] arcs: [join $unconstrained {, }]"
 }
