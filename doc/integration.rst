@@ -114,6 +114,27 @@ for shifting, with both clocks at 10 ns or slower. The top's chains are
 (chain 7) flops long at commit 008b220, and the project's scan shift passes
 through all eight on the routed block. Chains 4 to 7 arrive inverted.
 
+The hand-off gives each level a Liberty view of the shift mode at SS, TT and
+FF (``rxeq_shift_SS.lib`` and so on), written from the shift SDC with its
+10 ns clocks but without its case analysis on ``scan_en``. You can then time
+``scan_en`` switching between capture and shift as well as the chains between
+blocks. Every shift view carries the setup and hold of
+``scan_en`` and ``scan_in`` and the clock-to-output of ``scan_out``, and
+``make handoff`` fails without them. The functional views carry no arcs on
+``scan_en`` at the block, since the functional SDC leaves it untimed.
+``make check-liberty`` compares the shift views with the routed layout as it
+does the functional ones. On the layouts of commit 22d1bd0 the worst
+differences over SS, TT and FF are:
+
+============= ===== ========== ================
+Level         Mode  Worst (ps) Port
+============= ===== ========== ================
+``rxeq_tile`` func  0.5        ``gat_data[59]``
+``rxeq_tile`` shift 0.5        ``gat_data[59]``
+``rxeq``      func  3.7        ``smp_data[72]``
+``rxeq``      shift 3.7        ``smp_data[72]``
+============= ===== ========== ================
+
 Floorplan and power
 -------------------
 

@@ -76,7 +76,7 @@ sign-off of both levels, and lints the RTL at `TAPS` 2, 3 and 4. It ends with a
 | `make LEVEL=rxeq final` | top routed, repaired on its routed wires, filled and streamed to GDS with the tile merged |
 | `make LEVEL=rxeq checks scan-shift reset-x-top` | the project's own checks, the scan shift and the reset from X on the routed top |
 | `make signoff` | both levels rebuilt to GDS, judged by `signoff`, then the hand-off views and the project's own checks, the scan shift and the reset from X; its exit status is not 0 while any of these fails, the listed misses included |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty of the functional and shift modes at SS, TT and FF, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
 | `make counts`, `make image`, `make image-final` | cell counts by unit, pictures of the placement and of the final layout |
 | `make bench` | the testbench at the package's `TAPS` |
 | `make bench-taps` | the testbench and model at `TAPS` 2, 3 and 4 |
