@@ -73,6 +73,7 @@ def main():
         wanted = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_clocks.tsv"]
         wanted += [f"{level}_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
         wanted += [f"{level}_{mode}_{corner}.sdc" for mode in args.modes for corner in args.corners]
+        wanted += [f"{level}_{mode}_{corner}.lib" for mode in args.modes if mode != "func" for corner in args.corners]
         present = {os.path.basename(row[0]) for row in rows if row[1] == level}
         for name in wanted:
             if name not in present:
