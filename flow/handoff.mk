@@ -118,7 +118,8 @@ handoff:
 	    --block rxeq_tile 8 $(HANDOFF_OUT)/rxeq_tile/rxeq_tile.gds --library $(HANDOFF_CELL_GDS),\
 	  echo "handoff: the merged GDS needs both levels, HANDOFF_LEVELS = $(HANDOFF_LEVELS), so not checked")
 	@python3 scripts/handoff_manifest.py $(HANDOFF_OUT) --sources $(HANDOFF_WORK)/sources.tsv \
-	  --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) -o $(HANDOFF_OUT)/manifest.tsv
+	  --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level) signoff/$(level).toml) --build $(HANDOFF_SRC) -o $(HANDOFF_OUT)/manifest.tsv
 
 # The abstract's check on a copy with a pin on the wrong edge, two slots swapped and layers missing, which it must fail
 handoff-lef-check-bad:

@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 
 def sha256(path):
@@ -21,6 +22,25 @@ def git(*words):
     return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
 
 
+def empty_cells(path):
+    """Cells of a GDS with no shape anywhere under them"""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    names = []
+    for cell in layout.each_cell():
+        cells = [cell.cell_index()] + list(cell.called_cells())
+        if not any(layout.cell(index).shapes(layer).size() for index in cells for layer in layout.layer_indexes()):
+            names.append(cell.name)
+    return sorted(names)
+
+
+def signoff_gds(config):
+    """The GDS that sign-off's DRC and LVS read, from a level's sign-off configuration"""
+    with open(config, "rb") as text:
+        return tomllib.load(text)["files"]["gds"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
@@ -28,6 +48,9 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--signoff", nargs=2, action="append", default=[], metavar=("LEVEL", "CONFIG"),
+                        help="a level's sign-off configuration, whose GDS the hand-off's must equal")
+    parser.add_argument("--build", default="build", help="the build folder that the views were made from")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -62,7 +85,7 @@ def main():
             if missing:
                 print(f"FAIL  manifest: source {missing[0]} of {path} is gone")
                 failures += 1
-            rows.append((path, level, " ".join(tags) if tags else "all", sha256(path), sources[path], commit, tree))
+            rows.append([path, level, " ".join(tags) if tags else "all", sha256(path), sources[path], commit, tree, ""])
     for path in sources:
         if not os.path.exists(path):
             print(f"FAIL  manifest: {path} was written but is missing")
@@ -79,11 +102,29 @@ def main():
             if name not in present:
                 print(f"FAIL  manifest: {level} has no {name}")
                 failures += 1
+    # The GDS of each level is the file that sign-off's DRC and LVS read, byte for byte
+    for level, config in args.signoff:
+        try:
+            gds = re.sub(r"^build/", args.build.rstrip("/") + "/", signoff_gds(config))
+        except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+            print(f"FAIL  manifest: no GDS in {config}: {error}")
+            failures += 1
+            continue
+        row = next((row for row in rows if row[0].endswith(f"/{level}/{level}.gds")), None)
+        if row is None or not os.path.exists(gds) or sha256(gds) != row[3]:
+            print(f"FAIL  manifest: the hand-off's GDS of {level} is not {gds}, which sign-off reads")
+            failures += 1
+            continue
+        empty = empty_cells(row[0])
+        row[7] = f"equal to {gds}, which sign-off's DRC and LVS read"
+        if empty:
+            row[7] += f"; empty cells {', '.join(empty)}, which the platform gives as abstracts only"
+        print(f"manifest: {row[0]} {row[7]}")
     if failures:
         return 1
 
     with open(args.output, "w") as text:
-        text.write("file\tlevel\tcorner_or_mode\tsha256\tsource\tcommit\ttree\n")
+        text.write("file\tlevel\tcorner_or_mode\tsha256\tsource\tcommit\ttree\tnote\n")
         for row in rows:
             text.write("\t".join(row) + "\n")
     print(f"manifest: {len(rows)} files in {args.output}")
