@@ -9,31 +9,61 @@ registers are in :doc:`interface`.
 Views
 -----
 
-Version 1.0 is commit 92e3f20. Its release run rebuilt both levels from a
-clean checkout into the same routed databases as commit 008b220, so the
-figures below that name 008b220 hold for 1.0 (``runs/release.rst``).
+Version 1.1 is commit RELEASE_COMMIT. It keeps the routed layouts of the clean
+sign-off run of commit 22d1bd0 and signs them off at both levels
+(``runs/release.rst``). Version 1.0 (commit 92e3f20) was released before the
+block was signed off.
 
-The block is handed over as GDS (the tile merged), LEF, Liberty at SS, TT and
-FF, the routed netlist, SPEF at each corner and the SDC of each mode (``func``
-and ``shift``). ``make handoff`` builds all of them for the block and the tile
-from the final layouts of one checkout into ``build/handoff/``, with a manifest
-that gives each file's level, corner or mode, checksum and commit. Each Liberty
-view is written in a session with one corner loaded, from an SDC without a
-driving cell on the clock, and carries the clock pin's earliest and latest
-insertion (``min_clock_tree_path`` and ``max_clock_tree_path``). The SPEF of
-every corner is the same file, since ASAP7 gives one set of extraction rules.
+``make handoff`` builds every view of the block and the tile from the final
+layouts of one checkout into ``build/handoff/``, with a manifest that gives
+each file's level, corner or mode, checksum, source and commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the final GDS, the tile merged into the block's
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL.v``
+     - the routed netlist
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the parasitics. ASAP7 gives one set of extraction rules, so the three
+       files are equal.
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model of the functional mode
+   * - ``LEVEL_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model of the shift mode (Scan, below)
+   * - ``LEVEL_func_SS.sdc`` to ``LEVEL_shift_FF.sdc``
+     - the constraints of each mode and corner (Constraints, below)
+   * - ``LEVEL_clocks.tsv``
+     - the mean arrival of each clock at its registers, at each corner
+
+Each Liberty view is written in a session with one corner loaded, from an SDC
+without a driving cell on the clock, and carries the clock pin's earliest and
+latest insertion (``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+The block's GDS is the file that sign-off's DRC and LVS read, and the manifest
+says so only after comparing the two checksums. The tile is merged once, and
+every library cell holds the platform's shapes once. Before version 1.1 the
+merge read the tile's copies of the library cells and vias into the block's
+cells of the same name, so each held its shapes twice. The two SRAM cells,
+``fakeram_256x64`` and ``fakeregfile_64x64``, are empty, because the platform
+gives these macros as abstracts only. You must supply their layouts before
+the chip's own DRC and LVS.
 
 The block's LEF has its pins on the sides below, its supply pins on M8 and M9,
 and obstructions over its whole outline on M1 to M7. The project's Liberty
 check compares each view's boundary arcs with the routed layout at SS, TT and
-FF. At commit 008b220 the tile's views agree within 0.5 ps, but the block's
-inputs ``smp_data`` missed the 10 ps limit on 30 arcs at SS and TT, by up to
-17.0 ps, and ``ahb_size[1]`` on one (``runs/handoff.rst``): their first
-cells stood up to 110 um from the pin, and a view lumps that wire into the
-pin's capacitance. From commit 5d50114 on, every data input whose wire from
-the pin is longer than 50 um has a BUFx4 beside its pin, and the block's
-views agree with the routed layout within 3.7 ps at SS, TT and FF, the
-tile's within 0.5 ps (``runs/port_buffers.rst``).
+FF. At commit 008b220 the block's inputs ``smp_data`` missed the 10 ps limit
+on 30 arcs at SS and TT, by up to 17.0 ps, and ``ahb_size[1]`` on one
+(``runs/handoff.rst``): their first cells stood up to 110 um from the pin, and
+a view lumps that wire into the pin's capacitance. From commit 5d50114 on,
+every data input whose wire from the pin is longer than 50 um has a BUFx4
+beside its pin, and the block's views agree with the routed layout within
+3.7 ps at SS, TT and FF, the tile's within 0.5 ps (``runs/port_buffers.rst``).
 
 Clock reference
 ---------------
@@ -79,6 +109,84 @@ those figures.
 
 ``hclk`` is only used in the west region. The AHB-Lite ports are timed at half
 of the fabric period from ``hclk`` at the block's pin.
+
+Constraints
+-----------
+
+The hand-off holds one SDC for each mode and corner. Each reads in a plain
+OpenSTA session with nothing but the hand-off's netlist, SPEF and, for the
+block, the tile's Liberty view of the same mode and corner, beside the kit's
+libraries and the SRAMs' views. The project's own constraints count each port
+budget from a reference register near the mean clock arrival, found in the
+routed layout by a helper of the sign-off tool. In the hand-off's files that
+register's arrival is given as numbers at the top of each file, the late one
+for input ``-max`` and output ``-min`` budgets and the early one for input
+``-min`` and output ``-max`` budgets. Every exception keeps its comment. The
+shift files hold ``SE`` of the scan flops at 1 rather than the ``scan_en``
+port, and make ``scan_en`` a false path, because OpenSTA passes no clock edge
+through a clock gate whose enable is held at 1 and would leave the registers
+behind the gates untimed.
+
+``make check-handoff-sdc`` times each level in the plain timer with these
+files at SS and FF in both modes, and compares the worst setup and hold slack
+of every port group with the flow's final timing of the same layout. Every
+group agrees within 2 ps except the AHB-Lite inputs' setup at SS (4.8 ps) and
+the resets' setup at SS (2.4 ps), where the router's timer and OpenSTA give
+one AO32x1 arc on the same path delays 4.1 ps apart. The flow's own
+constraints timed in OpenSTA agree with the hand-off's within 0.2 ps there
+(``runs/handoff_constraints.rst``).
+
+The project's own timing is more lenient than these files on the block's
+outputs. The flow's timer credits the clock path that a launching register
+shares with the reference register, up to 37.8 ps on the soft values at SS.
+OpenSTA, the timer inside sign-off's timing check, takes the reference
+register's late arrival for an output's setup and its early arrival for its
+hold, 69.3 ps apart at SS. Under the
+hand-off's numbers the soft values miss their 400 ps budget by 21.9 ps at SS,
+so count on 378 ps at SS until a later release recovers it. Their hold and
+every other group pass at SS and FF.
+
+A Liberty view cannot carry two kinds of exception. Neither applies while you
+time the chip with the views, since the crossings between ``clk`` and
+``hclk`` lie inside the block and were closed at its sign-off, and no port arc
+crosses between the clocks. If you time the chip flat with the block's
+netlist and SPEF instead, scope the block's exceptions to its instance, since
+a clock-to-clock exception at the chip would cover every block. Replace
+``u_rxeq``, ``core_clk`` and ``ahb_clk`` by the instance and the chip's clocks
+at ``clk`` and ``hclk``:
+
+.. code-block:: tcl
+
+   set rxeq u_rxeq
+   set core [get_clocks core_clk]
+   set fabric [get_clocks ahb_clk]
+
+   # Registers that receive the crossings
+   set into_hclk [get_pins "$rxeq/u_ahb/*/D"]
+   set into_clk [get_pins "$rxeq/u_cfg/*/D $rxeq/u_cfg/*/ENA $rxeq/u_update/*/D $rxeq/u_update/*/ENA $rxeq/u_capture/*/D"]
+
+   # Bound each crossing by one compute period, as it enters a synchronizer or is held by the handshake
+   set_max_delay 888.889 -ignore_clock_latency -from $core -to $into_hclk
+   set_false_path -hold -from $core -to $into_hclk
+   set_max_delay 888.889 -ignore_clock_latency -from $fabric -to $into_clk
+   set_false_path -hold -from $fabric -to $into_clk
+
+The view gives ``rst_n`` a plain setup arc to ``clk``, which counts the clock
+latency. The block bounds it by one compute period without clock latency,
+because it only clears the reset synchronizer, whose second stage absorbs a
+release close to the edge. Constrain the path from the chip's reset source
+the same way, with the view or flat:
+
+.. code-block:: tcl
+
+   set_max_delay 888.889 -ignore_clock_latency -through [get_pins $rxeq/rst_n]
+   set_false_path -hold -through [get_pins $rxeq/rst_n]
+
+These lines were read in a plain OpenSTA session on a chip of one block
+instance, linked from the hand-off's netlist and the tile's SS view. They
+matched 77 and 2,631 pins, bounded all 1,316 endpoints that ``hclk`` reaches in
+the ``clk`` domain (worst slack +47.9 ps at SS) and the path through ``rst_n``
+(107.0 ps of the 888.9 ps used inside the block at SS).
 
 Resets and configuration
 ------------------------

@@ -522,6 +522,44 @@ netlist, and the target must then fail. ``scan_out[7]`` stays unknown after
 reset, because its chain ends in an address register of the AHB-Lite slave,
 which has no reset. It is not checked.
 
+Hand-off checks
+---------------
+
+``make handoff`` and the checks of each level judge the views that the chip's
+owner receives. Each was seen to fail on a bad input, as the record named in
+the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+     - Bad input that fails it
+   * - ``check-liberty``
+     - every boundary arc of the functional and shift views against the routed
+       layout, within 10 ps at SS, TT and FF
+     - ``check-liberty-bad`` and ``check-liberty-shift-bad``, one arc moved by
+       25 ps (``runs/handoff_constraints.rst``)
+   * - ``check-handoff-sdc``
+     - the worst setup and hold slack of every port group, timed in plain
+       OpenSTA with the hand-off's netlist, SPEF and stand-alone SDC, against
+       the flow's final timing, within 2 ps at SS and FF in both modes
+     - ``check-handoff-sdc-bad``, the tile's north-input budget moved by 10 ps
+       (``runs/handoff_constraints.rst``)
+   * - GDS check in ``make handoff``
+     - the tile as placed in the block against its own GDS, layer by layer,
+       every library cell against the platform's, and no shape held twice
+     - the block's GDS of version 1.0 (``runs/handoff_constraints.rst``)
+   * - manifest in ``make handoff``
+     - every view present at every corner and mode, and each level's GDS
+       equal to the file that sign-off's DRC and LVS read
+     - a build folder with other layouts, and a missing shift view
+       (``runs/handoff_constraints.rst``)
+
+The AHB-Lite inputs' setup at SS, in both modes, and the resets' setup at SS
+miss the comparison's 2 ps (4.8 and 2.4 ps), where the router's timer and
+OpenSTA differ on one cell arc. They are listed in ``signoff/pending``.
+
 Mutants
 -------
 
