@@ -42,7 +42,7 @@ NETLIST := $(BUILD)/synth/$(LEVEL).v
 # Layout scripts of every stage up to routing; the routed layout's repairs count from the stage that runs them
 LAYOUT := flow/$(LEVEL)/config.mk $(filter-out %/eco.tcl,$(wildcard flow/$(LEVEL)/*.tcl)) $(wildcard flow/common/*.tcl) $(SDC)
 
-.PHONY: all synth floorplan gplace place image image-final counts cell-kinds check-floorplan check-layout ci-flow equiv lint bench ci clean FORCE
+.PHONY: all synth floorplan gplace place image image-final counts cell-kinds cell-candidates check-floorplan check-layout ci-flow equiv lint bench ci clean FORCE
 all: place counts
 
 # Views of the hardened blocks, set by the level that places them
@@ -160,6 +160,21 @@ cell-kinds:
 	  $(call kinds_of,rxeq_tile) && echo && echo && $(call kinds_of,rxeq); } > $(KINDS_OUT).new
 	@mv $(KINDS_OUT).new $(KINDS_OUT)
 	@echo "cell-kinds: $(KINDS_OUT)"
+
+# Cells of the top's final layout that no timing need may hold, with their slacks from one timing session
+CANDIDATES_OUT ?= $(KINDS_FROM)/candidates
+CANDIDATES_RESULTS = $(KINDS_FROM)/rxeq/orfs/results/asap7/rxeq/base
+candidates = python3 scripts/cell_candidates.py $(KINDS_FROM)/rxeq/final/rxeq.def $(KINDS_LEFS)
+
+cell-candidates:
+	@mkdir -p $(CANDIDATES_OUT)
+	@$(candidates) --names $(CANDIDATES_OUT)/names.txt
+	@echo "cell-candidates: timing $$(wc -l < $(CANDIDATES_OUT)/names.txt) cells"
+	@PLATFORM_DIR=$(PLATFORM_DIR) SLACK_DB=$(CANDIDATES_RESULTS)/6_final.odb SLACK_SPEF=$(CANDIDATES_RESULTS)/6_final.spef \
+	  SLACK_SDC=constraints/rxeq_func.sdc SLACK_BLOCK_LIBS=$(KINDS_FROM)/rxeq_tile/views/rxeq_tile_@.lib SLACK_NAMES=$(CANDIDATES_OUT)/names.txt \
+	  SLACK_OUT=$(CANDIDATES_OUT)/slacks.tsv $(call layout_script,scripts/cell_slack.tcl,$(CANDIDATES_OUT)/slack.log)
+	@grep "^cell_slack: .* timed" $(CANDIDATES_OUT)/slack.log
+	@set -o pipefail; $(candidates) --slacks $(CANDIDATES_OUT)/slacks.tsv | tee $(CANDIDATES_OUT)/candidates.txt
 
 # Floorplan and scan targets held against the placed tile, or its global placement with CHECK_AT=gplace
 CHECK_AT ?= place
