@@ -368,3 +368,4 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    straps_signoff
    port_buffers
    route_overflow
+   cell_kinds

@@ -78,6 +78,7 @@ sign-off of both levels, and lints the RTL at `TAPS` 2, 3 and 4. It ends with a
 | `make signoff` | both levels rebuilt to GDS, judged by `signoff`, then the hand-off views and the project's own checks, the scan shift and the reset from X; its exit status is not 0 while any of these fails, the listed misses included |
 | `make handoff` | GDS, LEF, Liberty of the functional and shift modes at SS, TT and FF, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
 | `make counts`, `make image`, `make image-final` | cell counts by unit, pictures of the placement and of the final layout |
+| `make cell-kinds`, `make cell-candidates` | cells of both levels by kind and origin at each stage; the top's cells that no timing need may hold |
 | `make bench` | the testbench at the package's `TAPS` |
 | `make bench-taps` | the testbench and model at `TAPS` 2, 3 and 4 |
 
@@ -134,3 +135,4 @@ global-route overflow stay as above.
 - [runs/straps_signoff.rst](runs/straps_signoff.rst): the clean sign-off run with the tiles' straps
 - [runs/port_buffers.rst](runs/port_buffers.rst): the inputs' buffers at their pins and the clean sign-off run of commit 5d50114
 - [runs/route_overflow.rst](runs/route_overflow.rst): the global-route overflow, its check, the attempts at it and the clean sign-off run of commit 22d1bd0
+- [runs/cell_kinds.rst](runs/cell_kinds.rst): where the cells that layout adds to synthesis come from, stage by stage, and the cells that no timing need may hold
