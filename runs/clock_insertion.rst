@@ -1,0 +1,508 @@
+Clock insertion
+===============
+
+``clk`` enters on the west edge, passes the specification's port driver
+(BUFx4) and splits into two branches. The trunk runs ten BUFx12f stages along
+the north band to the eight tile pins, and each tile's own tree of six levels
+takes it to the tile's flops. ``clock_trunk_west`` feeds the west region's four
+register groups and the top's clock gates, and each band group hangs on the
+trunk net of its tile. Every group root and gate sits behind a chain of BUFx12f
+delay cells that brings it to the tiles' insertion. At SS the latest flop is
+594.9 ps from the port against the 595 ps limit. The next release must reach
+565 ps.
+
+All figures below are from the routed layouts of the clean build of commit
+22d1bd0, which version 1.1 keeps. They were timed flat, the way the clock check
+times them: the top's and the tile's ``6_final.v``, the top's ``6_final.spef``
+and the tile's ``6_final.spef`` read under each tile instance, the functional
+constraints with the port driver, one corner a session and four threads. The
+probe is ``runs/clock_insertion.tcl`` at commit c815494. It takes the clock
+check's inputs from the environment (``CHECK_CORNER``, ``CHECK_TOP``,
+``CHECK_LIBS``, ``CHECK_NETLISTS``, ``CHECK_SPEF``, ``CHECK_BLOCK_SPEF`` and
+``CHECK_SDC``, as ``flat_inputs`` in ``flow/checks.mk`` sets them). It gives the
+same latest and earliest flops as the check: 594.9 and 513.4 ps at SS, 455.9
+and 394.7 ps at TT, 382.0 and 327.3 ps at FF.
+
+Breakdown at SS
+---------------
+
+Wire delay is the wire into a cell's input. The port line is the driving
+cell of the constraints, and the wire behind it is the port wire. Cell and
+wire delays carry the 5% late derate.
+
+.. list-table:: Latest tile flop, tile 1 (``u_coef_copy/g_row[2].row_coef[119]``), SS
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Wire in (ps)
+     - Cell (ps)
+     - Arrival (ps)
+   * - Port driver and port wire
+     - BUFx4
+     - 1.0
+     - 9.5
+     - 10.5
+   * - ``clock_trunk_root``
+     - BUFx12f
+     -
+     - 23.8
+     - 34.2
+   * - ``clock_trunk_1`` to ``_5``
+     - BUFx12f
+     - 6.1, 12.7, 13.0, 12.1, 9.0
+     - 25.1, 28.6, 29.5, 27.9, 30.4
+     - 228.7
+   * - ``clock_trunk_tile0_1``, ``_tile0_2``
+     - BUFx12f
+     - 9.7, 12.4
+     - 28.6, 33.8
+     - 313.1
+   * - ``clock_trunk_tile00_1``
+     - BUFx12f
+     - 14.9
+     - 34.4
+     - 362.4
+   * - ``clock_trunk_tile001_1``
+     - BUFx12f
+     - 6.5
+     - 25.4
+     - 394.3
+   * - Tile pin to the tile's root buffer
+     -
+     - 1.0
+     -
+     - 395.2
+   * - Tile tree, root and first buffer
+     - BUFx12f
+     - 5.0
+     - 20.0, 25.9
+     - 446.1
+   * - Clock gate of row 2
+     - ICGx1
+     - 1.7
+     - 38.9
+     - 486.8
+   * - Three buffers behind the gate
+     - BUFx12f
+     - 0.6, 0.4, 3.1
+     - 28.0, 24.1, 29.4
+     - 572.5
+   * - Flop clock pin
+     - SDFHx1
+     - 4.5
+     -
+     - 577.0
+
+The tile pin cannot be split from the tile's first wire in a flat session, so
+the 1.0 ps from the last trunk buffer to the tile's root buffer holds both.
+
+.. list-table:: Summary of the paths at SS
+   :header-rows: 1
+
+   * - Part
+     - Latest tile flop (ps)
+     - Typical tile flop (ps)
+     - Latest flop, west group (ps)
+   * - Port driver, port wire
+     - 9.5, 1.0
+     - 9.5, 1.0
+     - 9.5, 1.1
+   * - Trunk cells (10 BUFx12f)
+     - 287.5
+     - 285.0
+     - 28.6 (``clock_trunk_west`` only)
+   * - Trunk wires
+     - 97.4
+     - 95.1
+     - 33.4 (to the chain)
+   * - Group delay chain
+     -
+     -
+     - 23 cells, 404.9
+   * - Tree cells, levels
+     - 166.3, 5 buffers and a gate
+     - 155.2, 6 buffers
+     - 100.7, 3 buffers
+   * - Tree wires
+     - 15.3
+     - 15.2
+     - 16.9
+   * - Arrival
+     - 577.0
+     - 560.9
+     - 594.9
+
+The typical tile flop is the median of the 26,296 tile flops
+(``g_tile[3].u_tile/u_mimo/part[3][1][14]``). The latest flop of the block is
+``u_transport/gat_west[38]`` in the west region's group ``west11``, 17.9 ps
+after the latest tile flop.
+
+The tile's tree is the same in every tile. The table gives tile 7, where the
+flops reach the clock at 543.8 to 555.4 ps, 11.6 ps of skew.
+
+.. list-table:: Tile tree by level, SS
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Clock pins
+     - Wire in, mean (ps)
+     - Cell, mean and worst (ps)
+   * - 1, root
+     - 1
+     -
+     - 1.0
+     - 19.9 (tile 3)
+   * - 2
+     - 1
+     -
+     - 5.0
+     - 25.9
+   * - 3
+     - 1
+     - 4 clock gates
+     - 1.4
+     - 25.0
+   * - 4
+     - 3
+     -
+     - 3.3
+     - 27.5, 28.0
+   * - 5
+     - 14
+     -
+     - 3.0
+     - 29.0, 29.9
+   * - 6, leaves
+     - 85
+     -
+     - 2.5
+     - 29.9, 31.3
+   * - Flops
+     -
+     - 2,711
+     - 1.4
+     -
+
+The other 576 flops sit behind the four clock gates of ``u_coef_copy``, each
+with three buffers of its own. The ungated tree hangs under the same buffer
+as the gates, one level below them, so that both branches end at the same
+depth.
+
+.. list-table:: Delay chains of the top's groups, SS
+   :header-rows: 1
+
+   * - Group
+     - Fed by
+     - Delay cells
+     - Chain (ps)
+     - Flops
+     - Flops' arrival (ps)
+   * - ``band0``
+     - ``clock_trunk_tile000_1``
+     - 5
+     - 85.2
+     - 93
+     - 549.9 to 570.2
+   * - ``band1`` to ``band6``
+     - their tiles' trunk nets
+     - 3 to 4
+     - 52.0 to 69.4
+     - 72 to 183
+     - 513.4 to 568.3
+   * - ``band7``
+     - ``clock_trunk_tile111_1``
+     - 6
+     - 103.0
+     - 72
+     - 533.6 to 552.9
+   * - ``west00``, ``west10``
+     - ``clock_trunk_west``
+     - 20
+     - 362.1, 360.3
+     - 547, 919
+     - 556.4 to 591.0
+   * - ``west01``, ``west11``
+     - ``clock_trunk_west``
+     - 24, 23
+     - 419.6, 404.9
+     - 371, 908
+     - 558.1 to 594.9
+   * - 13 clock gates
+     - ``clock_trunk_west``
+     - 17 to 24
+     - 309.3 to 428.2
+     - 2 to 288
+     - 561.3 to 576.6
+
+The top holds 381 delay cells, about 16.5 ps each at SS, and every one of them
+waits for the trunk and the tile's tree. The earliest flop of the block is in
+``band4``.
+
+Breakdown at TT and FF
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Port driver
+     - 9.5
+     - 6.7
+     - 5.0
+   * - Trunk cells to tile 1's pin
+     - 287.5
+     - 203.1
+     - 154.3
+   * - Trunk wires to tile 1's pin
+     - 97.4
+     - 96.0
+     - 95.6
+   * - Tile pins, tiles 0 to 3 and 4 to 7
+     - 390.5 to 395.2, 372.5 to 376.6
+     - 303.3 to 306.9, 288.5 to 291.6
+     - 253.0 to 256.1, 239.9 to 242.8
+   * - Tile tree to its latest flop, cells and wires
+     - 166.3, 15.3
+     - 114.6, 18.8
+     - 89.1, 19.6
+   * - Latest tile flop
+     - 577.0
+     - 440.4
+     - 364.7
+   * - Chain of ``west11`` (23 cells)
+     - 404.9
+     - 302.5
+     - 244.1
+   * - Latest flop
+     - 594.9, ``west11``
+     - 455.9, ``west10``
+     - 382.0, ``west10``
+   * - Block skew
+     - 81.4
+     - 61.1
+     - 54.7
+   * - Port registers, worst from their mean
+     - 27.9
+     - 22.7
+     - 19.6
+
+The port registers in the last row are the flow timer's 386 flops that capture
+the sample port or launch the soft-value port, in the band groups and the
+tiles. Sign-off counts 198 port registers and reads 34.1, 25.8 and 23.0 ps on
+the same layout, so the probe's figure serves only to compare candidates.
+
+Where the delay is
+------------------
+
+Of the 577.0 ps to the latest tile flop at SS, the trunk takes 385 ps, two
+thirds of it in cells, and the tile's tree 182 ps. The trunk's wire delay is
+the same 96 to 97 ps at every corner, while its cells shrink by 46% from SS to
+FF. The group chains are cells only. The latest flop of the block is not a
+tile flop: the west groups were balanced at placement and global route to
+164 ps after the tile pins, but on the routed layout ``west10`` and ``west11``
+reach 591.0 and 594.9 ps, up to 18 ps after the latest tile flop.
+
+The two halves of the trunk are not alike. Tiles 0 to 3 get the clock 14 to
+23 ps later than tiles 4 to 7 at SS, since the west half's three legs have
+44 ps of wire and 122 ps of cells against 32 and 113 ps in the east half. The
+cause was not traced.
+
+The trunk's path is 525 um long (five legs of 65 um to the middle of the tile
+row, then 117, 58 and 29 um), about as far as tile 7's pin lies from the port,
+so no topology with the port on the west edge makes it much shorter. The
+earlier trunk of five BUFx16f stages 170 um apart put tile 7's pin at
+367.1 ps at SS on the same kind of extraction (:doc:`timer_correlation`),
+against 372.9 ps now. A repeated M6 line therefore costs about 0.7 ps/um from
+the port over a wide range of pitch, and a stronger cell buys little.
+
+Candidates
+----------
+
+The estimates use the slow-corner Liberty (LVT, input slew 40 ps), the plan's
+M6 values (11.9 ohm/um, 0.176 fF/um) and three quarters of a leg's RC as its
+wire delay, as OpenROAD's extraction puts it, with the 5% derate. The same
+model gives the present trunk 392 ps to the tile pins, against the measured
+373 to 395 ps, and underestimates the 170 um trunk by about 20%.
+
+.. list-table:: Slow-corner drive, input slew 40 ps
+   :header-rows: 1
+
+   * - Cell
+     - Input (fF)
+     - Delay into 23 fF and 46 fF (ps)
+     - Output resistance (kOhm)
+   * - BUFx12f
+     - 2.26
+     - 33.7, 44.2
+     - 0.46
+   * - BUFx16f
+     - 2.26
+     - 34.9, 43.3
+     - 0.36
+   * - BUFx24
+     - 2.27
+     - 37.9, 44.6
+     - 0.27
+
+Below about 90 fF the three cells are alike, and BUFx24 is slower under light
+loads. The trunk's best pitch follows from the stage's RC: a leg of ``L`` um
+costs the cell's intrinsic delay (23 ps for BUFx12f), the cell's resistance
+times ``0.176 L + 2.26`` fF, and ``0.75 x 11.9 L x 0.176 L`` for the wire, all in ps with ohm and fF
+in thousands. Per micron the model is flat between about 100 and 140 um, where
+it is about 12% below the 65 um legs.
+
+**A. Trunk of seven BUFx12f stages.** Three legs of about 107 um to the middle
+of the tile row and one of 117 um to each quarter, splitting there and at each
+pair of tiles as now, so that each leg is 1.3 to 1.4 kOhm and 21 fF. The model
+gives 329 ps to the tile pins at SS. Corrected by half of its error on the
+170 um trunk, the pins come about 25 ps earlier than now (10 to 40 ps). The
+same step balances the halves, so that tiles 0 to 3 come to tiles 4 to 7
+(about 11 ps more on the latest tile flop), and balances the groups on the
+routed extraction, so that no group ends after the tiles' latest flop. The
+repeater stays the cell of the delay chains, so the chains still scale with
+the cells at every corner. The trunk's wire delay grows to about 160 ps at
+every corner, so at FF the west groups fall about 30 ps earlier than the tiles
+and the block skew grows to about 85 ps. The port registers hang behind the
+tile pins in both the band groups and the tiles, so their skew is unchanged or
+better with the halves balanced. Only the top is rebuilt.
+
+**B. Tile tree of four levels.** A root at the pin, about ten buffers and
+about 110 leaves of 30 flops would remove two levels of 25 to 27 ps, less
+about 12 ps for the heavier loads. That is about 40 ps on every flop, the
+groups' chains losing two to three cells each. The four ICGx1 gates of
+``u_coef_copy`` set the depth today. A four-level tree needs the gates driven
+from the root and each gate driving its leaves directly, which needs a
+stronger gate (ICG cells are in the don't-use list) or a copy of each gate for
+every leaf cluster. The tile's skew stays near 12 ps. Its hold gains about
+2 ps, since the derates act on a shorter tree. The tile must be rebuilt from
+the tree on, signed off again with new views, and the top rebuilt on them,
+with ``TILE_INSERTION`` set again. Copied gates change the netlist, which the
+equivalence check must prove.
+
+**C. A and B together.** About 90 ps at SS. This is needed only if A falls
+short.
+
+.. list-table:: Estimates at SS
+   :header-rows: 1
+
+   * - Candidate
+     - Latest flop (ps)
+     - Tile skew (ps)
+     - Block skew, FF (ps)
+     - Port registers
+     - Rebuilt
+   * - Version 1.1
+     - 594.9
+     - 11.6
+     - 54.7
+     - 27.9 ps, sign-off 34.1 ps
+     -
+   * - A, trunk, halves and groups
+     - about 545 (530 to 560)
+     - 11.6
+     - about 85
+     - same or lower
+     - top only
+   * - B, tile tree, groups follow
+     - about 537 for the tiles, about 555 with the groups' present overshoot
+     - about 12
+     - about 55
+     - same
+     - tile, its sign-off and views, then top
+   * - C, both
+     - about 505
+     - about 12
+     - about 85
+     - same or lower
+     - tile, then top
+
+A is the recommended candidate. It is the only one that reaches the limit
+without touching the signed-off tile. It keeps one cell for the trunk and the
+chains, and it also removes the 18 ps by which the groups now overshoot. Its
+risk is in the longer legs. At 1.3 kOhm they are 2.8 times the driver, against
+three to four times on the 170 um trunk whose extractions disagreed by 38 ps,
+and the edge should reach the next input at about 60 to 70 ps at SS. Sign-off's 60 ps
+limit on clock slew is at TT. The flow now repairs on the extraction that
+sign-off reads, so the gap shows up in the flow. B has the surer gain, but the
+trial below shows that the tree builder's options do not give it, so it needs
+a hand-built tree or a change to the gates.
+
+Tile tree trial
+---------------
+
+The tile's tree was built again on the placed tile of the same build
+(``3_place.odb``) in a build folder of its own, with four threads, through the
+flow's clock-tree stage and the repair behind it. Only ``CTS_ARGS`` changed.
+Figures are the stage's own, on placement estimates, latest flop late at SS
+and FF, and the tree builder's own latency and skew at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree builder options
+     - Depth
+     - Leaves
+     - Latency, skew at SS (builder)
+     - Latest flop, SS and FF (ps)
+     - Setup SS, hold SS and FF (ps)
+   * - Version 1.1 (BUFx12f, clusters of 32)
+     - 6
+     - 109
+     - 174.3 to 184.1, 9.7
+     - 193.1, 115.3
+     - +10.1, +16.9, +10.0
+   * - BUFx12f, BUFx16f and BUFx24, clusters of 48
+     - 6
+     - 82
+     - 178.8 to 186.3, 7.5
+     - 195.9, 119.7
+     - +8.3, +17.2, +10.0
+   * - The same with copied clock gates
+     - 6
+     - 82
+     - 178.8 to 186.3, 7.5
+     - 195.9, 119.7
+     - +8.3, +17.2, +10.0
+   * - The same with 100 um between buffers
+     - 6
+     - 82
+     - 178.8 to 186.3, 7.5
+     - 195.9, 119.7
+     - +8.3, +17.2, +10.0
+   * - Clusters of 64, 55 ps slew at the flops
+     - 5 to 6
+     - 67
+     - 170.3 to 182.8, 12.5
+     - 191.6, 117.0
+     - +14.2, +12.6, +10.0
+
+The tree builder's report for the clusters of 48 and of 64::
+
+   [INFO CTS-0102]  Path depth 6 - 6
+   [INFO CTS-0901]  Latency 178.8 - 186.3 ps, skew 7.5 ps, largest slew at a register 37.9 ps, wire 5178 um
+   [INFO CTS-0102]  Path depth 5 - 6
+   [INFO CTS-0901]  Latency 170.3 - 182.8 ps, skew 12.5 ps, largest slew at a register 52.9 ps, wire 4998 um
+
+Larger clusters and stronger cells moved the latest flop by at most 4 ps and
+left the depth at six on the gated branches. Copying the clock gates and a
+longer distance between buffers gave exactly the same tree as the clusters of
+48 alone. The tile's insertion stays well inside 350 ps and its skew inside
+80 ps at every trial. TT is not timed at this stage.
+
+Not checked
+-----------
+
+- Candidates A and B are estimates. Neither was built, and the top flow was
+  not run.
+- The cause of the 20 ps between the trunk's halves was not traced.
+- The probe's port registers are not sign-off's set, and sign-off's port skew
+  was not recomputed for any candidate.
+- The tile trials stop after the tree and its repair, on placement estimates.
+  Routing, extraction and the tile's views were not run on them, and TT was
+  not timed.
+- Why the copied gates changed nothing was not traced.
