@@ -499,10 +499,410 @@ Not checked
 
 - Candidates A and B are estimates. Neither was built, and the top flow was
   not run.
-- The cause of the 20 ps between the trunk's halves was not traced.
 - The probe's port registers are not sign-off's set, and sign-off's port skew
   was not recomputed for any candidate.
 - The tile trials stop after the tree and its repair, on placement estimates.
   Routing, extraction and the tile's views were not run on them, and TT was
   not timed.
 - Why the copied gates changed nothing was not traced.
+
+Trunk halves and group balance
+------------------------------
+
+The two losses above were traced on the same routed layouts of version 1.1.
+Delays are flat, as the clock check times them, at one corner a session. The
+probe ``runs/clock_trunk.tcl`` takes the same environment as
+``runs/clock_insertion.tcl`` and lists every trunk stage on the path to each
+tile pin, the tile flops by tile, each group's chain and flops, and the port
+registers with their group. ``runs/clock_trunk.py`` reads the final DEF and the
+top's SPEF (``CHECK_DEF``, ``CHECK_SPEF``, ``CHECK_LEFS`` for the tile's pin)
+and lists each trunk net's loads with their placed positions, its routed wire
+by layer and its ground and coupling capacitance. ``runs/clock_estimate.py``
+reads the probe's logs from ``PROBE_DIR`` and gives the estimates below.
+
+Trunk halves
+~~~~~~~~~~~~
+
+The trunk cells sit where the plan puts them. The five legs to the middle
+are 62.6 to 64.3 um, and the legs behind the split are 60.0 to 60.3 um and
+29.9 to 30.5 um in both halves. The split is at x = 323.3 um, between the pins
+of tiles 3 and 4, so the west half runs back over the last two legs of the
+main run. Each leg is routed on M6 with short M7 jogs, 10% to 26% longer than
+its span.
+
+.. list-table:: Trunk stages to tile 1 and tile 5, SS, flat
+   :header-rows: 1
+
+   * - Cell
+     - x (um)
+     - Cell (ps)
+     - Leg placed, routed (um)
+     - M6, M7 (um)
+     - Ground, coupling (fF)
+     - Wire to next (ps)
+   * - ``clock_trunk_root``
+     - 6.6
+     - 23.7
+     - 62.6, 61.6
+     - 58.7, 2.8
+     - 5.7, 2.5
+     - 6.1
+   * - ``clock_trunk_1``
+     - 66.3
+     - 25.1
+     - 64.3, 90.8
+     - 63.4, 27.0
+     - 6.7, 9.1
+     - 12.7
+   * - ``clock_trunk_2``
+     - 130.6
+     - 28.6
+     - 64.2, 73.6
+     - 63.3, 10.2
+     - 4.1, 11.9
+     - 13.0
+   * - ``clock_trunk_3``
+     - 194.8
+     - 29.5
+     - 64.3, 72.5
+     - 63.3, 9.1
+     - 3.8, 12.8
+     - 12.1
+   * - ``clock_trunk_4``
+     - 259.0
+     - 27.9
+     - 64.3, 73.0
+     - 63.5, 9.3
+     - 4.7, 6.2
+     - 9.0
+   * - ``clock_trunk_5``
+     - 323.3
+     - 30.4
+     - 2 x 60.0, 133.2
+     - 120.6, 12.3
+     - 8.8, 11.0
+     - 9.7 west, 9.4 east
+   * - ``clock_trunk_tile0_1``
+     - 263.2
+     - 28.6
+     - 60.0, 70.4
+     - 60.9, 9.3
+     - 3.7, 12.2
+     - 12.4
+   * - ``clock_trunk_tile0_2``
+     - 203.2
+     - 33.8
+     - 2 x 60.0, 134.6
+     - 120.4, 14.1
+     - 7.5, 21.6
+     - 14.9
+   * - ``clock_trunk_tile00_1``
+     - 143.1
+     - 34.4
+     - 2 x 30.0, 75.9
+     - 60.5, 15.2
+     - 4.3, 12.0
+     - 6.5
+   * - ``clock_trunk_tile001_1``
+     - 173.2
+     - 25.4
+     - 0.7 to the pin, 7.1
+     - 4.9, 1.9
+     - 0.5, 1.1
+     - 1.0, pin at 395.2
+   * - ``clock_trunk_tile1_1``
+     - 383.3
+     - 27.7
+     - 60.0, 66.2
+     - 58.8, 7.0
+     - 6.0, 4.0
+     - 7.6
+   * - ``clock_trunk_tile1_2``
+     - 443.3
+     - 29.3
+     - 2 x 60.3, 132.3
+     - 120.3, 4.1 (7.8 on M5)
+     - 9.5, 10.6
+     - 10.3
+   * - ``clock_trunk_tile10_1``
+     - 383.3
+     - 30.2
+     - 2 x 30.2, 71.6
+     - 60.1, 11.3
+     - 4.3, 6.3
+     - 4.5
+   * - ``clock_trunk_tile101_1``
+     - 413.2
+     - 23.8
+     - 0.7 to the pin, 8.9
+     - 7.7, 0.9
+     - 0.4, 1.9
+     - 1.1, pin at 372.5
+
+The first wire of the root includes the port driver (10.5 ps). The wire of the
+last stage ends at the tile's root buffer.
+
+Behind the split, the west half's three legs carry 280.9 um of routed wire
+against 270.1 um in the east, only 4% more, and 15.5 fF of ground capacitance
+against 19.8 fF. Their coupling capacitance is 45.8 fF against 20.9 fF. The
+neighbours are mostly the band's broadcast buses to the tiles (``ref_sin`` and
+``cup_data`` among them) and their repeaters, a few tenths of a femtofarad to
+3.5 fF each, and the timer grounds them at full value. The same holds for
+the main run: the legs over tiles 0 to 2 carry 9.1 to 12.8 fF of coupling, the
+leg over tile 3 6.2 fF. About 0.2 fF/um of wire in the west of the band
+against about 0.15 fF/um in the east gives tile 1 22.7 ps more than tile 5:
+11.6 ps of wire delay and 11.2 ps of cell delay, since the slower edges (62 ps
+into ``clock_trunk_tile00_1`` against 45 ps) and the heavier loads slow every
+cell behind ``clock_trunk_tile0_1``. Longer legs and detours account for about
+2 ps of it, and the trunk buffers' placement for none.
+
+The band groups hang on the last net before each tile pin in both halves, so
+they add nothing to the gap. One of them costs tile 4 its own 3.7 ps: the head
+of ``band4``'s chain was placed in the south band at y = 1.6 um, 103 um below
+the trunk, and adds 105 um of M7 and 15 fF to tile 4's pin net.
+
+.. list-table:: Tile pins, SS (ps)
+   :header-rows: 1
+
+   * - Tiles
+     - Pins
+     - West minus east, mirror tile (0 and 4, 1 and 5, ...)
+   * - 0 to 3
+     - 394.9, 395.2, 392.8, 390.5
+     - 18.3, 22.7, 19.0, 17.6
+   * - 4 to 7
+     - 376.6, 372.5, 373.8, 372.9
+     -
+
+The west half can be brought to the east's by keeping the band's nets away
+from the trunk. The trunk nets are built in ``post_cts.tcl`` (namespace
+``trunk``, after ``branch``), before global route. A non-default rule with
+double spacing on M6 and M7 (``create_ndr`` and ``assign_ndr`` on the
+``clock_trunk_*_output`` nets) can be assigned there, and the global and
+detailed routers keep it. The band over tiles 0 and 1 has global-route overflow
+already, so the rule takes tracks where they are scarcest, and the router's
+overflow must be checked on a trial. Moving the trunk's row (``band_y`` in the
+same step) is the other choice. Independently, the ``band4`` chain head should
+be placed at the trunk (``delay_before`` in ``clock_balance.tcl`` puts each new
+cell at the group root), or the south-band registers of tile 4's span taken
+out of ``band4`` in ``pre_cts.tcl``.
+
+Group balance
+~~~~~~~~~~~~~
+
+``clock_balance::balance`` brings each group's mean arrival to the tile pins'
+mean plus ``TILE_INSERTION`` (164 ps) within ``TRUNK_TOLERANCE`` (12 ps). It
+times the slow scene and runs twice: in ``post_cts.tcl`` on the placement's
+estimate, where it adds 307 cells, and in ``post_grt.tcl`` on the global
+routes' estimate, where it adds 75 more. Nothing balances the routed layout.
+The stage reports give the top's registers and the tile pins at SS:
+
+.. code-block:: text
+
+   cts:    clock at SS: registers 489.7 ps, tile pins 330.9 ps from the clk port
+   grt:    clock at SS: registers 578.2 ps, tile pins 415.8 ps from the clk port
+   final:  clock at SS: registers 562.4 ps, tile pins 383.4 ps from the clk port
+
+The global routes' estimate puts the tile pins 32.4 ps later than the routed
+trunk, and the top's registers 15.8 ps later, so after routing the registers
+are 179.0 ps after the pins instead of 162.4 ps. The west groups and the gates
+do not pass through the trunk, since their chains start at ``clock_trunk_west``,
+and they keep most of the delay that was added to follow the estimated trunk.
+The target itself is 11 ps short. On the routed tile the flops' mean is
+175.0 ps after the pin at SS (130.5 ps at TT, 105.3 ps at FF), against the
+164 ps of ``TILE_INSERTION``. The two errors partly cancel, so the group means
+end 1 to 15 ps after the tiles' mean.
+
+The latest flops come from the spread inside the west groups. ``west10`` and
+``west11`` spread over 27 ps, with their latest flops 24 to 25 ps after their
+own means, against 12 ps in ``west00`` and ``west01`` and 7 ps in a tile. Balancing means leaves that tail in place.
+
+.. list-table:: Groups against the tiles, mean and latest (ps)
+   :header-rows: 1
+
+   * - Group
+     - Delay cells
+     - SS
+     - TT
+     - FF
+     - Cells to give up at SS
+   * - Tile flops
+     -
+     - 558.7, 577.0
+     - 428.1, 440.4
+     - 353.4, 364.7
+     -
+   * - ``west00``
+     - 20
+     - 559.6, 571.7
+     - 432.5, 440.6
+     - 362.5, 368.4
+     - 0
+   * - ``west01``
+     - 24
+     - 561.1, 573.6
+     - 421.5, 430.3
+     - 343.0, 350.1
+     - 0
+   * - ``west10``
+     - 20
+     - 567.3, 591.0
+     - 438.3, 455.9
+     - 367.4, 382.0
+     - 0
+   * - ``west11``
+     - 23
+     - 570.1, 594.9
+     - 431.2, 449.6
+     - 353.7, 368.9
+     - 1
+   * - ``band0``
+     - 5
+     - 556.1, 570.2
+     - 426.8, 440.8
+     - 353.4, 367.0
+     - 0
+   * - ``band1``
+     - 4
+     - 557.7, 568.3
+     - 428.3, 439.9
+     - 354.7, 366.8
+     - 0
+   * - ``band2``
+     - 3
+     - 551.9, 564.0
+     - 424.4, 435.8
+     - 351.2, 362.3
+     - 0
+   * - ``band3``
+     - 3
+     - 540.4, 553.5
+     - 415.7, 428.0
+     - 344.3, 356.1
+     - -1
+   * - ``band4``
+     - 3
+     - 528.7, 548.7
+     - 409.9, 429.6
+     - 342.2, 361.6
+     - -1
+   * - ``band5``
+     - 4
+     - 531.3, 542.6
+     - 408.3, 419.2
+     - 338.2, 348.8
+     - -2
+   * - ``band6``
+     - 4
+     - 533.6, 543.9
+     - 410.5, 421.0
+     - 340.4, 350.9
+     - -1
+   * - ``band7``
+     - 6
+     - 541.6, 552.9
+     - 415.1, 425.9
+     - 342.9, 353.4
+     - -1
+   * - 13 clock gates
+     - 17 to 24
+     - 560.6 to 573.9, up to 576.6
+     - 427.5 to 439.8, up to 440.0
+     - 352.9 to 366.1, up to 366.3
+     - 0 or 1, 7 of them 1
+
+A delay cell is 17.0 to 18.2 ps at SS, 12.8 to 13.6 ps at TT and 10.3 to
+10.9 ps at FF, with its wire (20.1, 15.0 and 12.0 ps in ``band4``, whose head
+is far from its trunk net). Balanced to the tiles' mean at SS, the groups
+give up 8 cells and take 6 on, and the block's latest flop moves only from
+594.9 ps to 591.0 ps, because ``west10`` keeps its cells and its tail. Aimed
+at the tiles' latest flop instead, ``west10`` gives up one cell as well, and
+the latest flop is 577.3 ps in ``west11``, level with the latest tile flop.
+The band groups 3 to 7 sit 17 to 30 ps before the tiles' mean, the east ones
+because they ride on the earlier half of the trunk, and taking cells on brings
+them up.
+
+The balance can be run on the routed layout in the first repair round of
+``eco.tcl``, on the extraction that the round already reads, since that round
+routes every net whose pins changed. ``balance`` then needs the extraction in
+place of ``estimate_parasitics``, and the goal must come from the routed tile,
+175 ps at SS for ``TILE_INSERTION`` in the top's settings. The tile's own
+figure is the mean of its flops' arrival after its pin, which can be taken
+from its routed layout when its views are written.
+
+Estimates
+~~~~~~~~~
+
+The estimates shift the routed arrivals. With the halves matched, tiles 0 to
+3, their band groups and their port registers take their mirror tile's pin
+arrival at each corner. With the groups balanced, each group gives up the
+cells in the table above, or those for matched halves, at the delay of its own
+cells at each corner. Nothing is routed again.
+
+.. list-table:: Estimates from the routed layout (ps)
+   :header-rows: 1
+
+   * - Case
+     - Latest flop, SS
+     - Latest tile flop, SS
+     - Block skew, SS, TT, FF
+     - Port registers, SS, TT, FF
+   * - Version 1.1
+     - 594.9
+     - 577.0
+     - 81.5, 61.2, 54.7
+     - 28.4, 22.9, 19.7
+   * - Halves matched
+     - 594.9
+     - 561.9
+     - 85.0, 67.2, 62.3
+     - 32.7, 24.8, 25.3
+   * - Groups balanced to the tiles' mean
+     - 591.0
+     - 577.0
+     - 57.5, 46.2, 42.8
+     - 16.7, 17.8, 20.6
+   * - Both
+     - 577.3
+     - 561.9
+     - 43.8, 38.6, 43.7
+     - 20.5, 24.2, 26.4
+
+The latest flop at TT is 455.9, 455.9, 455.9 and 444.6 ps in the four cases,
+at FF 382.0, 382.0, 382.0 and 373.6 ps. With matched halves the tiles' mean
+falls to 549.0 ps at SS, and every west group and gate gives up one cell,
+while the band groups 0 to 6 take one or two on. Matching the halves alone does
+not move the latest flop, which is in a west group, but it takes 15 ps off the
+latest tile flop. Both fixes together take 17.6 ps off the block, to 577.3 ps,
+which is not enough for 565 ps. They keep the block skew under 100 ps, the
+tiles' skew (11.6 ps) and their insertion (182 ps from the pin) unchanged, and
+the probe's port registers within 27 ps of their mean at every corner. With
+the tails of ``west10`` and ``west11`` cut to the 12 ps of the other west
+groups, for example by splitting each into two groups in ``pre_cts.tcl``, the
+two fixes would bring the block to about 570 ps, where ``band3``, ``band0``
+and ``band4`` set the latest flop. Together with candidate A, the trunk of seven
+stages, the fixes are still needed, since A alone leaves both the coupling in
+the west of the band and the balance on the global routes' estimate.
+
+Every fix above changes only the top's flow scripts and settings
+(``post_cts.tcl``, ``clock_balance.tcl``, ``eco.tcl``, ``pre_cts.tcl`` and the
+top's ``TILE_INSERTION``). The tile's layout and views stay as signed off.
+
+The probe's port registers are the 401 flops on paths from the block's inputs
+or to its outputs on ``clk``, timed flat: the 194 ``u_inport`` registers in the
+band groups, the 193 slicer registers of the tiles that launch the soft values,
+and 14 others. Sign-off times the tiles by their Liberty views and reads
+34.1 ps at SS on its own 198 registers, so its margin to 44.4 ps is smaller
+than the probe's.
+
+Not checked
+~~~~~~~~~~~
+
+- No fix was built. The estimates shift routed arrivals and assume that the
+  matched west half takes exactly the east's delay.
+- The non-default rule was not tried, and its cost in the band's overflow over
+  tiles 0 and 1 is not known.
+- The groups' arrivals on the global routes' estimate were not timed again,
+  only the stage reports' means.
+- Sign-off's port-register skew was not recomputed for any case, and its set
+  of 198 registers was not reproduced.
