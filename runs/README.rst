@@ -369,3 +369,4 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    port_buffers
    route_overflow
    cell_kinds
+   soft_outputs
