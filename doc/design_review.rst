@@ -279,3 +279,89 @@ a finding.
        remains. The outline stays frozen.
      - ``make LEVEL=rxeq check-floorplan-top`` passes on the placement of
        commit 008b220 (54.30%).
+
+Review of the clocking budget
+-----------------------------
+
+The plan's section Clocks was given a budget for the block's insertion at SS
+(565 ps against the limit of 595 ps) and the rules that should hold it, for
+the layout after version 1.1. It was reviewed against the requirements, with
+the plan alone, before any layout run. The section as it stands has every fix
+below. The tests are planned on the layout that follows version 1.1 and have
+not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The first rules were estimated at 570 ps, so the seven-stage trunk
+       would be needed, and its block skew of about 85 ps at FF was read as a
+       threat to the port registers' 44.4 ps.
+     - high
+     - The port registers all hang behind the tile pins, which the section now
+       says. The seven-stage trunk is allowed only after a trial of its own
+       shows the port registers within 35 ps at FF.
+     - Sign-off's port skew at SS, TT and FF, and the clock check's block
+       skew, on the routed layout.
+   * - C2
+     - The budget's rows did not say where they start, and added up to
+       567.5 ps with the port driver counted apart. No row bounded the
+       groups' latest flop.
+     - medium
+     - Every row counts from the ``clk`` port with the driver. The tile pins'
+       budget is 383 ps, and a row gives the block's latest flop, 565 ps.
+     - Pin arrival of every tile and each group's mean and latest flop at SS,
+       timed flat from the port (``runs/clock_insertion.tcl``).
+   * - C3
+     - Only each group's late side was bounded, so a group's early flops and
+       the port skew's margin (0.6 ps in the estimate) were open. The
+       sign-off rule was not named.
+     - high
+     - Every group's flops within 12 ps of its mean. The rule (5% of the
+       period about the mean) is named, and the layout aims at 35 ps.
+     - Sign-off's port skew at SS, TT and FF with its earliest and latest
+       port register.
+   * - C4
+     - Double spacing halves the coupling but leaves about 13 fF between the
+       halves, about 12 ps at 0.9 ps per fF, against the 5 ps planned.
+     - medium
+     - Mirror legs within 3 fF of coupling and their pins within 5 ps, or the
+       trunk's row moves off the broadcast buses. The router has no shielding.
+     - Coupling of each trunk leg from the routed extraction
+       (``runs/clock_trunk.py``), and the pin arrival of each mirror pair at
+       SS.
+   * - C5
+     - The seven-stage trunk's gain rests on a stage model 82 to 105 ps short
+       of the measured trunk, its longer legs approach the ones whose
+       extractions disagreed by 38 ps, and the slower edge at the tile pin
+       changes the tile's arcs.
+     - medium
+     - The seven-stage trunk is used only after a trial shows the gain, the
+       extraction within 5 ps of sign-off's on every leg, and the tile's
+       boundary arcs within 10 ps of its views at the new edge.
+     - The trial's routed trunk against sign-off's timing, and the Liberty
+       check at the new edge.
+   * - C6
+     - Balancing the west region to the tiles' mean moves it 15 to 30 ps
+       earlier, which takes setup from the paths out of the tiles into the
+       west region and hold from the paths out of it.
+     - medium
+     - Those paths' slacks are checked on the routed layout before the
+       balance is accepted, and hold is repaired after it.
+     - Setup at SS on the gather halves and the westward sample transport,
+       and hold at FF out of the west groups, on the routed layout.
+   * - C7
+     - A balance done once at SS drifts with later repairs and between
+       corners, as the global routes' estimate did by 32.4 ps.
+     - medium
+     - After the last repair round every group's mean is checked at SS, TT
+       and FF and balanced again where it is more than 5 ps from the tiles'
+       mean.
+     - Each group's mean minus the tiles' mean at SS, TT and FF on the final
+       layout.

@@ -463,6 +463,85 @@ layer values and the slow-corner Liberty.
      - 10 from the port to each tile pin (root, five to the middle, then two,
        one and one)
 
+The 595 ps limit at SS is spent as below. The figures of version 1.1 are the
+routed block of the clean run of commit 22d1bd0 (``runs/clock_insertion.rst``),
+timed flat. Every row counts from the ``clk`` port, with the port driver of
+the constraints (BUFx4) included. Version 1.1's latest flop sits at 594.9 ps, a
+register of the west group ``west11``, 17.9 ps after the latest tile flop. The
+next layout must bring every flop to 565 ps or earlier at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point at SS, from the ``clk`` port
+     - Version 1.1 (ps)
+     - Budget (ps)
+   * - Tile pins, through the port driver and 10 trunk stages
+     - 372.5 to 395.2, tiles 0 to 3 the later
+     - at most 383, the halves within 5 of each other
+   * - Tile tree, pin to flops (6 levels, not changed)
+     - 164 to 182, mean 175
+     - 182
+   * - Latest tile flop
+     - 577.0
+     - 565
+   * - Each group's flops, behind its delay chain
+     - latest 594.9, 17.9 after the latest tile flop
+     - within 12 of the group's mean, the mean within 5 of the tiles' mean
+   * - Latest flop of the block
+     - 594.9
+     - 565
+
+The port registers are the sample registers of ``u_inport`` in the band
+groups and the tiles' slicer registers that launch the soft values, and all of
+them hang behind the tile pins. Sign-off holds them within 5% of the period
+(44.4 ps) of their mean at each corner. The layout aims at 35 ps at SS, TT and
+FF, to keep margin for the balance's error.
+
+Five rules hold the budget:
+
+* The trunk's nets carry a non-default rule of double spacing. In version 1.1
+  the west half's legs picked up 45.8 fF of coupling from the band's
+  broadcast buses against 20.9 fF in the east, which made tile 1's pin
+  22.7 ps later than tile 5's (about 0.9 ps per fF). The router has no
+  shielding, so mirror legs (tile 1's and tile 5's, and so on) must end within
+  3 fF of coupling of each other, and their pins within 5 ps. If the spacing
+  leaves more, the trunk's row moves off the broadcast buses.
+* The groups are balanced again in the first repair round on the routed
+  layout, on the extraction that the round reads, towards the tiles' mean
+  arrival as routed (175 ps behind the pin at SS). Version 1.1 balanced them
+  once on the placement and once on the global routes, whose estimate put the
+  tile pins 32.4 ps late, against a tile insertion of 164 ps. Each delay chain
+  starts at its trunk net, so that no chain head loads a trunk leg far from
+  it. Hold is repaired after the balance, as in every round.
+* Every group's flops lie within 12 ps of the group's mean. The west groups
+  ``west10`` and ``west11`` are split to meet it.
+* After the last repair round each group's mean is checked against the tiles'
+  mean at SS, TT and FF on the extraction that sign-off reads, and the
+  groups are balanced again where one is more than 5 ps away.
+* The balance moves the west region 15 to 30 ps earlier against the tiles.
+  That takes setup from the paths out of the tiles into the west region (the
+  gather halves and the westward sample transport) and hold from the paths
+  out of the west region. Their slack is checked on the routed layout before
+  the balance is accepted.
+
+Estimated on the routed arrivals of version 1.1, the first three rules bring
+the latest flop to about 570 ps at SS and the block's skew to 43.8, 38.6 and
+43.7 ps at SS, TT and FF, with the port registers' skew (the probe's set of
+401) at 20.5, 24.2 and 26.4 ps. That is 5 ps short of the budget. The missing
+part must come from the trunk, either from the spacing, which the estimate
+does not count beyond matching the halves, or from a trunk of seven stages at
+legs of about 110 um instead of ten at 60 to 65 um. The stage model puts the
+tile pins about 25 ps earlier with seven stages (10 to 40 ps), but the model
+is 82 to 105 ps short of the measured trunk, its legs of 1.3 kOhm come back
+towards the 2.2 kOhm legs whose extractions disagreed by 38 ps, and the edge
+at the tile's clock pin grows to 60 to 70 ps at SS. The seven-stage trunk is
+therefore used only after a trial of its own has shown the gain on the routed
+layout, the extraction within 5 ps of sign-off's on every leg, the port
+registers within 35 ps at FF, and the tile's boundary arcs within 10 ps of
+its views at the new edge. The tile's own tree is not changed, so its
+sign-off stands.
+
 A trunk with a buffer every 170 um had legs of 2.2 kOhm, three to four times
 its driver, and the layout's extraction and sign-off's disagreed by up to
 38 ps on it (``runs/timer_correlation.rst``). At most 60 um put 13 stages on
