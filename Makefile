@@ -39,8 +39,8 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/$(LEVEL)/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/$(LEVEL)/base
 NETLIST := $(BUILD)/synth/$(LEVEL).v
-# Layout scripts of every stage up to routing; the routed layout's repairs count from the stage that runs them
-LAYOUT := flow/$(LEVEL)/config.mk $(filter-out %/eco.tcl,$(wildcard flow/$(LEVEL)/*.tcl)) $(wildcard flow/common/*.tcl) $(SDC)
+# Layout scripts of every stage up to routing; the routed layout's repairs and swaps count from the stage that runs them
+LAYOUT := flow/$(LEVEL)/config.mk $(filter-out %/eco.tcl %/vt_recovery.tcl,$(wildcard flow/$(LEVEL)/*.tcl) $(wildcard flow/common/*.tcl)) $(SDC)
 
 .PHONY: all synth floorplan gplace place image image-final counts check-floorplan check-layout ci-flow equiv lint bench ci clean FORCE
 all: place counts

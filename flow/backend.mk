@@ -1,6 +1,6 @@
 # Back-end stages
 
-.PHONY: cts grt route eco fill final views power-sources
+.PHONY: cts grt route eco vt fill final views power-sources
 
 # Clock tree, and the repair behind it
 $(BUILD)/cts.sha: FORCE $(BUILD)/place.def
@@ -35,7 +35,7 @@ $(BUILD)/route.def: $(BUILD)/route.sha
 	@echo "route: $(LEVEL)"
 	@$(ORFS) do-5_2_route > $(BUILD)/logs/route.log 2>&1 || { tail -30 $(BUILD)/logs/route.log; exit 1; }
 	@grep -hE "DRT-0199|^route:" $(ORFS_LOGS)/5_2_route.log | tail -3 | sed 's/^/route: /'
-	$(if $(ECO_TCL),@cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_drt.odb)
+	@cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_drt.odb
 	@LAYOUT_DB=$(ORFS_RESULTS)/5_2_route.odb LAYOUT_DEF=$@ $(call layout_script,scripts/write_def.tcl,$(BUILD)/logs/route_def.log)
 
 route: $(BUILD)/route.def
@@ -60,13 +60,32 @@ $(BUILD)/eco.def: $(BUILD)/eco.sha
 	  if [ -e $(ORFS_RESULTS)/5_4_eco.done ]; then break; fi; \
 	done
 	@test -e $(ORFS_RESULTS)/5_4_eco.done || { echo "eco: no round wrote the stage's result"; exit 1; }
+	@cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_4_eco.odb
 	@LAYOUT_DB=$(ORFS_RESULTS)/5_2_route.odb LAYOUT_DEF=$@ $(call layout_script,scripts/write_def.tcl,$(BUILD)/logs/eco_def.log)
 
 eco: $(BUILD)/eco.def
 
+# Threshold voltage of each cell by its slack, on a copy of the routed stage's database so that the stage can
+# run again. The swaps keep every footprint, so no net is routed again.
+VT_TCL := flow/common/vt_recovery.tcl
+VT_INPUT := $(if $(ECO_TCL),5_4_eco.odb,5_2_route_drt.odb)
+
+$(BUILD)/vt.sha: FORCE $(ROUTED_DEF)
+	$(call stamp,$(ROUTED_DEF) $(LAYOUT) $(ECO_TCL) $(VT_TCL))
+
+$(BUILD)/vt.def: $(BUILD)/vt.sha
+	@echo "vt: $(LEVEL)"
+	@rm -f $(ORFS_RESULTS)/5_5_vt.odb
+	@set -o pipefail; VT_INPUT=$(VT_INPUT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(VT_TCL) RUN_LOG_NAME_STEM=5_5_vt 2>&1 \
+	  | tee $(BUILD)/logs/vt.log | grep --line-buffered -E "^vt:" || { tail -30 $(BUILD)/logs/vt.log; exit 1; }
+	@test -e $(ORFS_RESULTS)/5_5_vt.odb || { tail -30 $(BUILD)/logs/vt.log; echo "vt: the stage wrote no database"; exit 1; }
+	@LAYOUT_DB=$(ORFS_RESULTS)/5_2_route.odb LAYOUT_DEF=$@ $(call layout_script,scripts/write_def.tcl,$(BUILD)/logs/vt_def.log)
+
+vt: $(BUILD)/vt.def
+
 # Fill
-$(BUILD)/fill.sha: FORCE $(ROUTED_DEF)
-	$(call stamp,$(ROUTED_DEF) $(LAYOUT) $(ECO_TCL))
+$(BUILD)/fill.sha: FORCE $(BUILD)/vt.def
+	$(call stamp,$(BUILD)/vt.def $(LAYOUT) $(ECO_TCL) $(VT_TCL))
 
 $(BUILD)/fill.def: $(BUILD)/fill.sha
 	@echo "fill: $(LEVEL)"
