@@ -1,0 +1,154 @@
+Threshold voltage recovery
+==========================
+
+Both levels leave routing with many LVT cells on paths that have plenty of
+setup slack. Stage ``vt`` (``flow/common/vt_recovery.tcl``) runs on the routed
+database between the routed stage (the tile's detailed route, the top's
+repair stage) and fill, and swaps each LVT cell for its RVT twin where every
+path through it keeps at least 15 ps of setup at SS. The LEF views of the two
+flavors differ only in their implant layers, so no net is routed again.
+
+How the stage works
+-------------------
+
+The stage fills the rows for the extraction only, extracts as the level's
+final report does and takes the fill out again. It then tries the LVT cells
+one at a time, most slack first, and re-times after each swap. A swap is
+undone where a path through the cell falls under 15 ps, or where setup at
+either corner falls under 15 ps or its starting value, hold at SS or FF falls
+under its starting value, or a pin goes over its slew or load limit. Passes
+repeat until one swaps nothing. The stage then extracts again on the fill
+that the new cells get, undoes any swap that this takes under the margin,
+and writes ``5_5_vt.odb`` and ``5_2_route.odb`` for fill.
+
+Cells on clock nets (tree buffers, clock gates, the top's trunk and delay
+cells) keep their flavor, because the top's insertion has 0.1 ps to its limit
+and the tree was balanced on their delays. Registers can be swapped. The only
+effect of this on the tree is the load of their clock pins, which is 3% lower
+for RVT. Cells marked as not to be touched by the top's own scripts are also
+left as they are. For the top, the crossings between ``clk`` and ``hclk``
+are timed with mode shift's 300 ps of setup uncertainty, as in the repair
+stage.
+
+In a first trial without the fill in place, the tile's final report read
+14.5 ps where the stage had held 15.0 ps. The fill stage chooses each filler's
+flavor from its neighbours, and the fill changes the couplings, hence the
+fill during extraction and the second extraction.
+
+Results
+-------
+
+Both levels were run on copies of the version 1.1 layouts in
+``/var/cache/rxeq-rel6``, with commit 61fa0aa in a scratch build, the router at
+four threads and no stage before ``vt`` run again. Before is the version 1.1
+final report. After is the final report of ``make LEVEL=... final`` on the new
+databases. The tile's final report has no setup at FF, so that row is taken
+from the stage. Leakage is the SS total from ``report_power`` in the stage
+before and after the swaps, with the report's default activity (no activity
+file). The top's figure includes the five SRAMs (645 uW), and the tiles add
+nothing to it because their views carry no power. Shares are from
+``scripts/check_vt.py`` on the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile before
+     - Tile after
+     - Top before
+     - Top after
+   * - Setup at SS (ps)
+     - +18.5
+     - +15.0
+     - +5.0
+     - +5.0
+   * - Setup at FF (ps)
+     - +135.7
+     - +127.7
+     - +185.1
+     - +185.1
+   * - Hold at FF (ps)
+     - +6.3
+     - +8.0
+     - +6.5
+     - +6.5
+   * - Hold at SS (ps)
+     - +14.8
+     - +24.1
+     - +25.2
+     - +25.2
+   * - Slew and load violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Leakage at SS (uW)
+     - 95.1
+     - 61.2
+     - 1,050
+     - 894
+   * - LVT cells
+     - 8,743 (40.4%)
+     - 3,262 (15.1%)
+     - 24,364 (51.9%)
+     - 7,317 (15.6%)
+   * - RVT cells
+     - 12,873 (59.6%)
+     - 18,354 (84.9%)
+     - 22,591 (48.1%)
+     - 39,638 (84.4%)
+   * - SLVT cells
+     - 0
+     - 0
+     - 0
+     - 0
+
+The clock figures of the final reports did not move by more than 0.1 ps.
+Tile latency at SS is 147.0 to 187.1 ps against 146.9 to 187.1 ps. The top's
+registers are still at a mean of 562.4 ps and its tile pins at 383.4 ps.
+
+From the stage's logs::
+
+   vt: 8602 LVT cells to try, 141 clock tree cells and 0 untouchable cells left as they are
+   vt: 5481 cells swapped from LVT to RVT in 58 s
+   vt: 22076 LVT cells to try, 324 clock tree cells and 1964 untouchable cells left as they are
+   vt: pass 1 swapped 17014 of 21598 cells with 15 ps or more through them, 150 s
+   vt: timed again on the new fill, 0 swaps undone
+   vt: 17047 cells swapped from LVT to RVT in 289 s
+
+The stage took 1.0 min on the tile and about 5.5 min on the top. For the top,
+``make LEVEL=rxeq final`` took 6.5 min from the stage to the GDS.
+
+Commands
+--------
+
+Each copied stage stamp was checked first with ``make LEVEL=... build/LEVEL/STAGE.sha``,
+one stage at a time. The top's two stamps that name the tile's views by full
+path were changed to the scratch checkout's path. The copy of the routed
+database that the new recipes keep (``5_2_route_drt.odb`` for the tile,
+``5_4_eco.odb`` for the top) was made by hand, since no stage before
+``vt`` ran again. Then::
+
+   make LEVEL=rxeq_tile final
+   make LEVEL=rxeq final
+   python3 scripts/check_vt.py build/LEVEL/final/LEVEL.def --level LEVEL
+
+A run with ``VT_INPUT=5_9_missing.odb`` stopped the tile's stage with an
+error, and ``make`` exited with status 2.
+
+Not checked
+-----------
+
+- The top was timed with the tile's version 1.1 views. Any change in the tile
+  changes its views, and the top is then laid out again from its floorplan,
+  so both levels need a clean ``make signoff`` before this counts.
+- Sign-off was not run, so its power, IR drop, DRC (implant spacing between
+  mixed flavors included), LVS and timing checks are open. The project's
+  ``checks`` (clocks, flat timing in both modes, Liberty views) were not run.
+- Shift-mode timing was not checked. For the top the stage holds only the
+  crossings to its uncertainty. The scan paths are timed in mode func at the
+  compute period, which is tighter.
+- The stage extracts again after undoing swaps at most three times. If the
+  third extraction undoes swaps, the result is not extracted again. In these
+  runs the tile undid 2 swaps on its first extraction and none on its second.
+  The top undid none.
