@@ -227,13 +227,17 @@ def main():
         stage, path = item.split("=", 1)
         paths[stage] = path
     known = ["floorplan", "gplace", "resized", "place", "cts", "grt", "route", "eco", "final"]
+    # Take the latest stage that was built as the final layout
+    paths = {stage: path for stage, path in paths.items() if os.path.exists(path)}
     order = sorted(paths, key=lambda stage: known.index(stage) if stage in known else len(known))
+    last = order[-1]
 
     layouts = {}
     for stage in order:
         say(f"reading {stage} from {paths[stage]}")
-        layouts[stage] = read_def(paths[stage], lengths=(stage == "final"))
-    final = layouts["final"]
+        layouts[stage] = read_def(paths[stage], lengths=(stage == last))
+    final = layouts[last]
+    say(f"paths traced on {last}")
     units = 1000.0
 
     # Paths on the final layout
@@ -256,7 +260,7 @@ def main():
         rows.append((port, inst, pin, pin_x, port_x, len(chain), far, length, fanout))
         for position, name in enumerate(reversed(chain)):
             cell_master, x, y = final["cells"][name]
-            first = next((s for s in order if name in layouts[s]["cells"]), "final")
+            first = next((s for s in order if name in layouts[s]["cells"]), last)
             fx, fy = layouts[first]["cells"][name][1:] if first in layouts else (x, y)
             cell_rows.append((port, position, name, cell_master, x / units, y / units, origin(name), first,
                               fx / units, fy / units, abs(x / units - port_x)))
