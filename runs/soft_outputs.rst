@@ -547,3 +547,244 @@ Not checked
   hold margin that the flow must keep for +5.5 ps on the flat timing at FF,
   and sign-off's output slack, were not measured.
 * The tile was not examined; its output buffers stay as they are.
+
+Trial of the fix
+----------------
+
+The fix was built on version 1.1's synthesized top netlist and tile views,
+from the floorplan through global route, and compared with version 1.1's
+build (22d1bd0) at the same stages. The committed form (commit 56d3c91) is
+smaller than the proposal, for the reasons in the trials below:
+
+* ``flow/rxeq/soft_buffers.tcl``, run first in ``post_gplace.tcl``, moves the
+  buffer that drives each soft-value port to the site of the lowest row
+  nearest the port, before the regions are released.
+* ``flow/rxeq/wrap_lanes.tcl`` leaves the band's lowest row out of the lanes'
+  rows, so that the row keeps room for the port buffers and their hold
+  buffers.
+* The floorplan and its regions are those of version 1.1.
+
+You can take the figures again from a build tree with ``runs/soft_outputs.py``
+(it now traces the paths on the latest stage built) and with
+``runs/soft_timing.tcl``, which loads a stage's database and written
+constraints (``SOFT_DB``, ``SOFT_SDC``, ``SOFT_SLOW_LIBS``,
+``SOFT_FAST_LIBS``, ``SOFT_OUT``, and ``SOFT_GUIDES`` for a global-route
+database) and writes the soft-value ports' worst setup at SS and hold at FF.
+On a global-route database it reads the routes back from their guides, which
+gives the top's worst setup 2.5 ps apart from the stage's own report on
+version 1.1 (-79.4 against -76.9 ps) and 0.3 ps on the trial.
+
+Trials
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Outcome
+   * - 1
+     - The proposal: a soft keep-out on the band's lowest row from tile 0's
+       west edge to tile 7's east edge, the gather region a row up, the
+       middle registers of slots 3 and 4 in the top row, the port buffers
+       moved, the lanes out of the lowest row
+     - Stopped after placement: 54.66% utilization, WNS -155.9 ps at SS
+   * - 2
+     - As trial 1 with a hard keep-out that the regions' release removes
+     - Stopped after placement: 54.66%, WNS -155.3 ps at SS
+   * - 3
+     - Floorplan of version 1.1, the port buffers moved, the lanes out of the
+       lowest row (commit 56d3c91)
+     - Built to global route, the figures below
+
+Global placement kept no cell out of the lowest row in either form of the
+keep-out. Trial 2's global placement matched trial 1's, with 1,358 cells in
+the row under the tiles against 1,461 in version 1.1, so the keep-out was
+dropped. The placement's loss came from the regions moved under tiles 3 and
+4. Global placement then put the west region's ungrouped AHB glue farther
+east (``_6298_`` at x = 410.0 um under tile 4, against 176.6 um), the
+crossings ``u_cfg/cross_rdata[*]`` from ``u_ahb/cross_addr[*]`` began the
+placement's setup repair at -1,118 ps against -824 ps, and the repair
+stopped early:
+
+::
+
+   [INFO RSZ-9960] The target was taken to be out of reach: at the pace of
+   the first steps over 10 % of the period would stay missed.
+
+Results
+~~~~~~~
+
+.. list-table:: Version 1.1 against trial 3 (commit 56d3c91)
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Version 1.1
+     - Trial 3
+   * - Placement
+     - Utilization
+     - 54.30%
+     - 54.22%
+   * - Placement
+     - WNS at SS
+     - +27.3 ps
+     - +28.2 ps
+   * - Placement
+     - Outputs with a cell over 20 um from the port in x
+     - 175 of 193
+     - 0
+   * - Placement
+     - Farthest cell from the port, median / max
+     - 63.2 / 150.1 um
+     - 0.4 / 14.5 um
+   * - Clock tree
+     - WNS / TNS at SS
+     - +27.4 / 0 ps
+     - -28.6 / -228.1 ps
+   * - Clock tree
+     - Hold at FF
+     - +5.2 ps
+     - +9.4 ps
+   * - Clock tree
+     - Soft outputs, setup at SS
+     - +33.3 ps (``soft_data[98]``)
+     - +129.6 ps (``soft_data[2]``)
+   * - Clock tree
+     - Soft outputs, hold at FF
+     - +25.4 ps (``soft_data[180]``)
+     - +21.4 ps (``soft_data[132]``)
+   * - Clock tree
+     - Outputs over 20 um; farthest cell, median / max
+     - 174; 59.7 / 135.9 um
+     - 0; 0.5 / 19.3 um
+   * - Global route
+     - WNS / TNS at SS
+     - -76.9 / -2,656.7 ps
+     - -299.7 / -29,413.5 ps
+   * - Global route
+     - Hold at FF
+     - +2.0 ps
+     - +9.0 ps
+   * - Global route
+     - Soft outputs, setup at SS
+     - -37.2 ps (``soft_data[50]``)
+     - +90.6 ps (``soft_data[74]``)
+   * - Global route
+     - Soft outputs, hold at FF
+     - +11.4 ps (``soft_data[189]``)
+     - +19.6 ps (``soft_data[69]``)
+   * - Global route
+     - Outputs over 20 um; farthest cell, median / max
+     - 174; 60.4 / 135.9 um
+     - 0; 0.5 / 19.3 um
+   * - Global route
+     - Cells on the soft-value paths
+     - 245 (149 port, 87 setup, 1 slew, 8 hold)
+     - 235 (193 port, 42 hold)
+   * - Global route
+     - Overflow
+     - 17 tracks
+     - 10 tracks
+
+Every soft-value path is now its port buffer, and at global route 42 of
+them have a hold buffer as well (most under tiles 5 to 7). The farthest
+cell is ``soft_data[0]``'s port buffer, 19.3 um from its port after
+legalization, since the band under tile 0 is 73 to 90% full.
+
+.. list-table:: Band occupancy by row (%) after global route, version 1.1 / trial 3
+   :header-rows: 1
+
+   * - Row (y, um)
+     - Tile 0
+     - Tile 1
+     - Tile 2
+     - Tile 3
+     - Tile 4
+     - Tile 5
+     - Tile 6
+     - Tile 7
+   * - 1.62
+     - 94 / 84
+     - 82 / 91
+     - 83 / 69
+     - 100 / 97
+     - 100 / 97
+     - 44 / 30
+     - 60 / 50
+     - 60 / 57
+   * - 1.35
+     - 95 / 90
+     - 86 / 86
+     - 88 / 78
+     - 100 / 99
+     - 100 / 98
+     - 47 / 38
+     - 58 / 55
+     - 63 / 73
+   * - 1.08
+     - 87 / 80
+     - 73 / 80
+     - 74 / 28
+     - 100 / 96
+     - 100 / 90
+     - 43 / 31
+     - 60 / 62
+     - 56 / 56
+   * - 0.81
+     - 84 / 73
+     - 75 / 79
+     - 74 / 31
+     - 100 / 96
+     - 100 / 89
+     - 40 / 29
+     - 52 / 47
+     - 41 / 44
+   * - 0.54
+     - 78 / 73
+     - 72 / 78
+     - 65 / 36
+     - 100 / 96
+     - 100 / 88
+     - 36 / 29
+     - 49 / 51
+     - 42 / 22
+
+The soft-value outputs and the overflow reach their targets, but the top's
+setup after the tree and after global route is worse, on paths that the
+change does not touch, so trial 3 is not fit for a release as it stands.
+After the tree, the repair began at -45.6 ps (``u_update/product[4][18]``)
+against -27.7 ps, ended at -34.5 ps and, with the miss over 4% of the
+period, left out the last sizing pass that took version 1.1 from -8.8 to
++27.7 ps. The worst ends are ``u_tone/u_slots`` registers in the west region.
+At global route the sizing repair came to -162.0 ps from -300.6 ps and was
+then taken back whole, where version 1.1 kept its 4,605 resized cells:
+
+::
+
+   [INFO RSZ-9930] The repair is taken back (WNS -125.182, TNS -6203.6,
+   area +2.4%): it cost hold slack.
+
+The worst ends are then the north band's transport paths
+(``g_tile[7].u_tile/gat_row[0]`` at -299.7 ps, ``cup_data``, ``east_data``
+and ``u_update/gather_data``). The three trials that the work allowed were
+used, so no fix for this was built.
+
+Not checked
+~~~~~~~~~~~
+
+* Detailed routing, the routed-layout repair, the flat timing and sign-off
+  were not run. The flat setup of the outputs (target +20 ps at SS) and their
+  flat hold (target no worse than +5.5 ps at FF) are therefore open. On
+  version 1.1, ``soft_data[189]`` read +11.4 ps of hold at FF at global route
+  and +5.5 ps in the flat timing of the final layout. If that gap of about
+  6 ps held, trial 3's +19.6 ps would give about +13.6 ps, but this was not
+  measured.
+* Which hold ends made the global-route repair take back its sizing was not
+  traced, nor why the repair behind the tree began 18 ps worse on west-region
+  paths that the change does not move.
+* Step 4 of the proposal (a larger minimum output delay on the outputs for
+  the routed-layout repair's hold pass) was not made.
+* ``soft_data[0]`` keeps 0.7 um to the 20 um reach, and the band under tiles
+  3 and 4 stays 88 to 99% full, so later hold buffers there may land farther
+  away.
