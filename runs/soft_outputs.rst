@@ -598,13 +598,13 @@ Trials
      - Built to global route, the figures below
 
 Global placement kept no cell out of the lowest row in either form of the
-keep-out. Trial 2's global placement matched trial 1's, with 1,358 cells in
-the row under the tiles against 1,461 in version 1.1, so the keep-out was
-dropped. The placement's loss came from the regions moved under tiles 3 and
+keep-out. Trial 2's global placement matched trial 1's in every figure
+compared, with some 1,358 cells in the row under the tiles against 1,461 in
+version 1.1, so the keep-out was dropped. The placement's loss came from the regions moved under tiles 3 and
 4. Global placement then put the west region's ungrouped AHB glue farther
 east (``_6298_`` at x = 410.0 um under tile 4, against 176.6 um), the
 crossings ``u_cfg/cross_rdata[*]`` from ``u_ahb/cross_addr[*]`` began the
-placement's setup repair at -1,118 ps against -824 ps, and the repair
+placement's setup repair at -1,118.2 ps against -823.6 ps, and the repair
 stopped early:
 
 ::
@@ -751,8 +751,8 @@ legalization, since the band under tile 0 is 73 to 90% full.
      - 42 / 22
 
 The soft-value outputs and the overflow reach their targets, but the top's
-setup after the tree and after global route is worse, on paths that the
-change does not touch, so trial 3 is not fit for a release as it stands.
+setup after the tree and after global route is worse, on paths in the west
+region and the north band, so trial 3 is not fit for a release as it stands.
 After the tree, the repair began at -45.6 ps (``u_update/product[4][18]``)
 against -27.7 ps, ended at -34.5 ps and, with the miss over 4% of the
 period, left out the last sizing pass that took version 1.1 from -8.8 to
