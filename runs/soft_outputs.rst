@@ -553,8 +553,11 @@ Trial of the fix
 
 The fix was built on version 1.1's synthesized top netlist and tile views,
 from the floorplan through global route, and compared with version 1.1's
-build (22d1bd0) at the same stages. The committed form (commit 56d3c91) is
-smaller than the proposal, for the reasons in the trials below:
+build (22d1bd0) at the same stages. Because it costs the top's setup, the
+change is not in the flow. It is kept as ``runs/soft_buffers.patch``, which
+applies to the layout scripts of commit ca5c2aa (the trial's commit 56d3c91
+did not land). It is smaller than the proposal, for the reasons in the trials
+below:
 
 * ``flow/rxeq/soft_buffers.tcl``, run first in ``post_gplace.tcl``, moves the
   buffer that drives each soft-value port to the site of the lowest row
@@ -594,7 +597,7 @@ Trials
      - Stopped after placement: 54.66%, WNS -155.3 ps at SS
    * - 3
      - Floorplan of version 1.1, the port buffers moved, the lanes out of the
-       lowest row (commit 56d3c91)
+       lowest row (``runs/soft_buffers.patch``)
      - Built to global route, the figures below
 
 Global placement kept no cell out of the lowest row in either form of the
@@ -615,7 +618,7 @@ stopped early:
 Results
 ~~~~~~~
 
-.. list-table:: Version 1.1 against trial 3 (commit 56d3c91)
+.. list-table:: Version 1.1 against trial 3 (``runs/soft_buffers.patch``)
    :header-rows: 1
 
    * - Stage
