@@ -555,8 +555,7 @@ The fix was built on version 1.1's synthesized top netlist and tile views,
 from the floorplan through global route, and compared with version 1.1's
 build (22d1bd0) at the same stages. Because it costs the top's setup, the
 change is not in the flow. It is kept as ``runs/soft_buffers.patch``, which
-applies to the layout scripts of commit ca5c2aa (the trial's commit 56d3c91
-did not land). It is smaller than the proposal, for the reasons in the trials
+applies to the layout scripts of commit ca5c2aa. It is smaller than the proposal, for the reasons in the trials
 below:
 
 * ``flow/rxeq/soft_buffers.tcl``, run first in ``post_gplace.tcl``, moves the
