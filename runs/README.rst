@@ -347,6 +347,15 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 143 to 14,586 tracks
      -
      -
+   * - Top, hold margin of -10 ps behind the clock tree, trial on 22d1bd0's placement (:doc:`hold_buffers`)
+     - top, 4
+     - global route
+     - -473.8
+     - -28,677.3
+     - +7.8
+     - 10 tracks at global route
+     -
+     -
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
@@ -370,3 +379,4 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    route_overflow
    cell_kinds
    soft_outputs
+   hold_buffers
