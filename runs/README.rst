@@ -380,3 +380,6 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    cell_kinds
    soft_outputs
    hold_buffers
+   clock_insertion
+   vt_recovery
+   handoff_constraints
