@@ -356,6 +356,24 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 10 tracks at global route
      -
      -
+   * - Both levels, threshold voltage chosen by slack, trial on 22d1bd0's routed layouts (:doc:`vt_recovery`)
+     - both, 4
+     - GDS; LVT share 15.1% tile, 15.6% top
+     - tile +15.0, top +5.0
+     - 0
+     - tile +8.0, top +6.5
+     -
+     -
+     -
+   * - Top, soft-value port buffers beside their ports, trial 3 on 22d1bd0's netlist (:doc:`soft_outputs`)
+     - top, 4
+     - global route
+     - -299.7
+     - -29,413.5
+     - +9.0
+     - 10 tracks at global route
+     -
+     -
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
