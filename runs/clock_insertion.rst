@@ -906,3 +906,151 @@ Not checked
   only the stage reports' means.
 - Sign-off's port-register skew was not recomputed for any case, and its set
   of 198 registers was not reproduced.
+
+Trial of the budget's rules
+---------------------------
+
+The first four rules of the plan's section Clocks were built into the top's
+flow and tried on one layout. The trunk's nets carry a non-default rule of
+twice the spacing on M6 and M7 (``trunk_spacing`` in ``post_cts.tcl``). The
+head of each delay chain is placed beside the trunk buffer that feeds it. The
+west region is cut in six groups: the west half as before (``west00``,
+``west01``) and the east half in two columns (``west10``, ``west11`` and
+``west20``, ``west21``), each split north and south. ``TILE_INSERTION`` is
+175 ps, the routed tile's mean from its pin at SS, and the first repair round
+of ``eco.tcl`` balances the groups once more on the extraction that it reads
+(``clock_balance::balance_routed``). The clock check (``make check-clocks``)
+now gives each group's mean against the tiles' flops (limit 5 ps) and each
+group's spread about its own mean (limit 12 ps) at every corner. The seven-stage
+trunk was not built.
+
+The layout was built at commit 1cbd045 from version 1.1's synthesized top and
+tile views (the build of commit 22d1bd0), with four threads. The floorplan
+and placement were taken from that build, since they read none of the changed
+scripts, and the stages from the clock tree on were run again. Every figure
+below is from that layout, timed flat as the clock check times it, with
+``runs/clock_insertion.tcl`` and ``runs/clock_trunk.py`` at commit be64ea0.
+Version 1.1's figures are those of the sections above.
+
+.. list-table:: Version 1.1 and the trial, final layout
+   :header-rows: 1
+
+   * - Figure
+     - Version 1.1
+     - Trial
+   * - Latest flop, SS, TT, FF (ps)
+     - 594.9, 455.9, 382.0
+     - 556.3, 430.9, 362.9
+   * - Latest tile flop, SS (ps)
+     - 577.0
+     - 540.1
+   * - Block skew, SS, TT, FF (ps)
+     - 81.4, 61.1, 54.7
+     - 43.0, 45.7, 54.9
+   * - Tile pins, SS (ps)
+     - 372.5 to 395.2
+     - 351.7 to 359.0
+   * - Mirror pairs (0 and 4 to 3 and 7), west minus east, SS (ps)
+     - 18.3, 22.7, 19.0, 17.6
+     - 5.5, 5.3, 6.0, 6.2
+   * - Mirror pairs, TT and FF (ps)
+     -
+     - 4.5 to 5.4, 4.1 to 5.1
+   * - Coupling of the legs to tile 1 and to tile 5 (fF)
+     - 45.8, 20.9
+     - 17.5, 17.2
+   * - Groups' means minus the tiles' mean, SS (ps)
+     - -30.0 to +15.2
+     - -4.9 to +9.3
+   * - The same at TT and FF (ps)
+     - -19.8 to +11.7, -15.2 to +14.0
+     - -17.7 to +7.0, -24.4 to +7.8
+   * - Widest group about its mean, SS (ps)
+     - about 25 (``west10``, ``west11``)
+     - 25.8 (``west20``), 24.0 (``band3``)
+   * - Port registers, worst from their mean, SS, TT, FF (ps)
+     - 27.9, 22.7, 19.6
+     - 19.4, 23.3, 25.5
+   * - Setup at SS, final report (ps)
+     - +5.0
+     - -65.5, TNS -3305.6
+   * - Hold at FF, final report (ps)
+     - 6.5
+     - 6.1
+   * - Global-route overflow (tracks)
+     - 17
+     - 18
+
+Trunk
+~~~~~
+
+The spacing rule halved the trunk's coupling, from 136 fF to 71 fF over the
+legs of the main run and the first half's legs, and the mirror legs now carry
+within 0.6 fF of each other (4.4 and 3.8, 8.4 and 8.9, 4.7 and 4.5 fF). The
+ground capacitance rose by about a third on the M6 legs. The tile pins came
+28 ps earlier on average, and the halves came within 5.3 to 6.2 ps of each
+other at SS, just over the 5 ps of the budget. The rest of the gap was not
+traced. The first leg of the main run (``clock_trunk_1_output``) was routed
+with 71.6 um of M7 against 27 um in version 1.1.
+
+The chain heads now sit at the trunk, so every tile pin net holds only about
+1 um of wire, against 7 to 105 um in version 1.1.
+
+Groups
+~~~~~~
+
+The stage reports put the tile pins at 327.8 ps at the clock tree, 402.7 ps
+at global route and 355.5 ps on the routed layout. The global routes' estimate
+therefore read the trunk 47 ps slow, and the groups, balanced on it, came
+30 to 48 ps late once routed. The balance in the first repair round put it
+right in one pass:
+
+.. code-block:: text
+
+   clock: west10 +44.8 ps from the goal, cells of 17.4 ps, -3 cells
+   clock: west11 +32.3 ps from the goal, cells of 17.0 ps, -2 cells
+   clock: groups balanced to 175.0 ps after the tile pins (355.5 ps), 3 cells added, 43 taken out
+
+At SS every group then lies within one delay cell of the tiles' mean, but
+five groups are more than 5 ps away. A BUFx12f stage of about 17 ps at SS
+leaves up to half of it after rounding, so the chains cannot meet 5 ps on
+their own. At TT and FF the west region's groups and clock gates come 9 to
+24 ps early, because their chains are cells alone while the tiles' path holds
+the trunk's wire, which does not shrink with the corner. A balance at one
+corner therefore cannot hold 5 ps at all three. No rebalance after the last
+round was built: the clock check reports the offsets and fails on them.
+
+The split brought ``west10`` and ``west11`` to within 1.8 and 4.1 ps of their
+means, but ``west20`` spreads 25.8 ps and ``west21`` 17.6 ps at SS, and
+``band3`` and ``band4`` 24.0 and 21.2 ps. The latest flop of the block is now
+in ``band3`` (``u_transport/gat_east[92]``, 556.3 ps).
+
+Setup
+~~~~~
+
+Setup fails by 65.5 ps at SS. At global route the setup repair was undone by
+the router, since it cost hold slack, and the stage ended at -318.5 ps
+against -76.9 ps in version 1.1. The repair rounds size and swap cells only,
+and ended at -175.1, -78.6, -194.2, -67.4 and -65.6 ps. The failing ends are
+the ``hclk`` crossings into ``u_cfg`` and ``u_update`` (``u_ahb/cross_addr``
+to ``u_cfg/cross_rdata``), ``u_update/count`` to ``u_transport/gat_sel``,
+``cup_data`` into tile 7, and the soft-value outputs. The crossings are
+captured by the west region's groups, which the balance moved two to three
+cells earlier, so the plan's fifth rule, which checks these paths before the
+balance is accepted, is needed. The layout is not usable as it stands.
+
+Not checked
+~~~~~~~~~~~
+
+- The fifth rule (setup into the west region and hold out of it, checked
+  before the balance is accepted) was not built.
+- Sign-off was not run, so its port-register skew and its timing of this
+  layout are not known. The flat setup and hold checks were not run either.
+- The trunk's pin arrivals per tile at the clock tree and at global route
+  were not probed, only the stage reports' means.
+- Why the router undid the setup repair at global route, and why the halves
+  still differ by about 5.5 ps, were not traced.
+- The spread of ``west20``, ``west21``, ``band3`` and ``band4`` was not traced.
+- A second trial was not run.
+- The threshold-voltage stage, which version 1.1 did not have, ran after the
+  repairs. It held setup at -65.5 ps.
