@@ -917,16 +917,16 @@ head of each delay chain is placed beside the trunk buffer that feeds it. The
 west region is cut in six groups: the west half as before (``west00``,
 ``west01``) and the east half in two columns (``west10``, ``west11`` and
 ``west20``, ``west21``), each split north and south. ``TILE_INSERTION`` is
-175 ps, the routed tile's mean from its pin at SS, and the first repair round
-of ``eco.tcl`` balances the groups once more on the extraction that it reads
+175 ps, the routed tile's mean from its pin at SS, and the first repair round of
+``eco.tcl`` balances the groups once more on the extraction that it reads
 (``clock_balance::balance_routed``). The clock check (``make check-clocks``)
 now gives each group's mean against the tiles' flops (limit 5 ps) and each
-group's spread about its own mean (limit 12 ps) at every corner. The seven-stage
-trunk was not built.
+group's spread about its own mean (limit 12 ps) at every corner. The
+seven-stage trunk was not built.
 
 The layout was built at commit 1cbd045 from version 1.1's synthesized top and
-tile views (the build of commit 22d1bd0), with four threads. The floorplan
-and placement were taken from that build, since they read none of the changed
+tile views (the build of commit 22d1bd0), with four threads. The floorplan and
+placement were taken from that build, since they read none of the changed
 scripts, and the stages from the clock tree on were run again. Every figure
 below is from that layout, timed flat as the clock check times it, with
 ``runs/clock_insertion.tcl`` and ``runs/clock_trunk.py`` at commit be64ea0.
@@ -985,25 +985,25 @@ Trunk
 ~~~~~
 
 The spacing rule halved the trunk's coupling, from 136 fF to 71 fF over the
-legs of the main run and the first half's legs, and the mirror legs now carry
-within 0.6 fF of each other (4.4 and 3.8, 8.4 and 8.9, 4.7 and 4.5 fF). The
-ground capacitance rose by about a third on the M6 legs. The tile pins came
-28 ps earlier on average, and the halves came within 5.3 to 6.2 ps of each
-other at SS, just over the 5 ps of the budget. The rest of the gap was not
-traced. The first leg of the main run (``clock_trunk_1_output``) was routed
-with 71.6 um of M7 against 27 um in version 1.1.
+legs of the main run and of both halves, and the mirror legs now carry within
+0.6 fF of each other (4.4 and 3.8, 8.4 and 8.9, 4.7 and 4.5 fF). The ground
+capacitance of the main run's legs rose by 17% to 76%. The tile pins came
+28 ps earlier on average, and the halves came within 5.3 to 6.2 ps of each other
+at SS, just over the 5 ps of the budget. The rest of the gap was not traced.
+The first leg of the main run (``clock_trunk_1_output``) was routed with
+71.6 um of M7 against 27 um in version 1.1.
 
 The chain heads now sit at the trunk, so every tile pin net holds only about
-1 um of wire, against 7 to 105 um in version 1.1.
+1 um of wire, against 3 to 20 um in version 1.1 and 105 um on tile 4's.
 
 Groups
 ~~~~~~
 
-The stage reports put the tile pins at 327.8 ps at the clock tree, 402.7 ps
-at global route and 355.5 ps on the routed layout. The global routes' estimate
-therefore read the trunk 47 ps slow, and the groups, balanced on it, came
-30 to 48 ps late once routed. The balance in the first repair round put it
-right in one pass:
+The stage reports put the tile pins at 327.8 ps at the clock tree, 402.7 ps at
+global route and 355.5 ps on the routed layout. The global routes' estimate
+therefore read the trunk 47 ps slow, and the west region's groups and clock
+gates, balanced on it, came 28 to 48 ps late once routed. The balance in the
+first repair round put it right in one pass:
 
 .. code-block:: text
 
@@ -1011,14 +1011,14 @@ right in one pass:
    clock: west11 +32.3 ps from the goal, cells of 17.0 ps, -2 cells
    clock: groups balanced to 175.0 ps after the tile pins (355.5 ps), 3 cells added, 43 taken out
 
-At SS every group then lies within one delay cell of the tiles' mean, but
-five groups are more than 5 ps away. A BUFx12f stage of about 17 ps at SS
-leaves up to half of it after rounding, so the chains cannot meet 5 ps on
-their own. At TT and FF the west region's groups and clock gates come 9 to
-24 ps early, because their chains are cells alone while the tiles' path holds
-the trunk's wire, which does not shrink with the corner. A balance at one
-corner therefore cannot hold 5 ps at all three. No rebalance after the last
-round was built: the clock check reports the offsets and fails on them.
+At SS every group then lies within 9.3 ps of the tiles' mean, but nine groups
+are more than 5 ps away. A BUFx12f stage of about 17 ps at SS leaves up to
+half of it after rounding, so the chains cannot meet 5 ps on their own. The
+west region's groups and clock gates come 3 to 18 ps early at TT and 9 to
+24 ps early at FF, because their chains are cells alone while the tiles' path
+holds the trunk's wire, which does not shrink with the corner. A balance at
+one corner therefore cannot hold 5 ps at all three. No rebalance after the
+last round was built: the clock check reports the offsets and fails on them.
 
 The split brought ``west10`` and ``west11`` to within 1.8 and 4.1 ps of their
 means, but ``west20`` spreads 25.8 ps and ``west21`` 17.6 ps at SS, and
@@ -1029,15 +1029,16 @@ Setup
 ~~~~~
 
 Setup fails by 65.5 ps at SS. At global route the setup repair was undone by
-the router, since it cost hold slack, and the stage ended at -318.5 ps
-against -76.9 ps in version 1.1. The repair rounds size and swap cells only,
-and ended at -175.1, -78.6, -194.2, -67.4 and -65.6 ps. The failing ends are
-the ``hclk`` crossings into ``u_cfg`` and ``u_update`` (``u_ahb/cross_addr``
-to ``u_cfg/cross_rdata``), ``u_update/count`` to ``u_transport/gat_sel``,
-``cup_data`` into tile 7, and the soft-value outputs. The crossings are
-captured by the west region's groups, which the balance moved two to three
-cells earlier, so the plan's fifth rule, which checks these paths before the
-balance is accepted, is needed. The layout is not usable as it stands.
+the router, since it cost hold slack, and the stage ended at -318.5 ps against
+the -76.9 ps of version 1.1. The routed layout read -175.1 ps. The repair
+rounds size and swap cells only, and ended at -78.6, -194.2, -67.4
+and -65.6 ps. The failing ends are the ``hclk`` crossings into ``u_cfg`` and
+``u_update`` (``u_ahb/cross_addr`` to ``u_cfg/cross_rdata``),
+``u_update/count`` to ``u_transport/gat_sel``, ``cup_data`` into tile 7, and
+the soft-value outputs. The crossings are captured by the west region's
+groups, which the balance moved two to three cells earlier, so the plan's
+fifth rule, which checks these paths before the balance is accepted, is
+needed. The layout is not usable as it stands.
 
 Not checked
 ~~~~~~~~~~~
