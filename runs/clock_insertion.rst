@@ -924,12 +924,14 @@ now gives each group's mean against the tiles' flops (limit 5 ps) and each
 group's spread about its own mean (limit 12 ps) at every corner. The
 seven-stage trunk was not built.
 
-The layout was built at commit 1cbd045 from version 1.1's synthesized top and
+The flow's changes and the check's are kept as ``runs/clock_rules.patch``
+against commit 0299f67's layout scripts, outside the flow, since the layout
+misses setup (below). The layout was built with them from version 1.1's synthesized top and
 tile views (the build of commit 22d1bd0), with four threads. The floorplan and
 placement were taken from that build, since they read none of the changed
 scripts, and the stages from the clock tree on were run again. Every figure
 below is from that layout, timed flat as the clock check times it, with
-``runs/clock_insertion.tcl`` and ``runs/clock_trunk.py`` at commit be64ea0.
+``runs/clock_insertion.tcl`` and ``runs/clock_trunk.py``, unchanged by the patch.
 Version 1.1's figures are those of the sections above.
 
 .. list-table:: Version 1.1 and the trial, final layout
