@@ -925,7 +925,7 @@ group's spread about its own mean (limit 12 ps) at every corner. The
 seven-stage trunk was not built.
 
 The flow's changes and the check's are kept as ``runs/clock_rules.patch``
-against commit 0299f67's layout scripts, outside the flow, since the layout
+against commit 615c343's layout scripts, outside the flow, since the layout
 misses setup (below). The layout was built with them from version 1.1's synthesized top and
 tile views (the build of commit 22d1bd0), with four threads. The floorplan and
 placement were taken from that build, since they read none of the changed
