@@ -9,7 +9,7 @@ registers are in :doc:`interface`.
 Views
 -----
 
-Version 1.1 is commit RELEASE_COMMIT. It keeps the routed layouts of the clean
+Version 1.1 is commit 8d33a86. It keeps the routed layouts of the clean
 sign-off run of commit 22d1bd0 and signs them off at both levels
 (``runs/release.rst``). Version 1.0 (commit 92e3f20) was released before the
 block was signed off.
@@ -97,9 +97,8 @@ the budget leaves, and fails.
      - 54.7
 
 The insertion and skew are the project's clock check on the routed block in
-the clean run of commit 22d1bd0 (``make LEVEL=rxeq checks``), the mean
-arrivals sign-off's clock check on the same layout
-(``runs/route_overflow.rst``). The latest flop at SS sits 0.1 ps inside the
+the release run of version 1.1 (``make LEVEL=rxeq checks``), the mean
+arrivals sign-off's clock check on the same layout (``runs/release.rst``). The latest flop at SS sits 0.1 ps inside the
 595 ps limit. Both include the delay of the specification's port driver
 (BUFx4) on ``clk``. The hand-off's ``rxeq_clocks.tsv`` gives the mean arrival of
 each clock as the Liberty views see it, with no driving cell on the clock
@@ -256,10 +255,10 @@ from its own M9 pins, 0.6% for the tile and 1.4% for the top. Version 1.0
 read 3.59% on VDD and 3.65% on VSS (commit 008b220), over the block's share,
 at the middle of a tile, where the analysis puts the tile's whole current.
 With straps of the tiles' own over their middle (Receive equalizer plan,
-Power grid), sign-off reads 1.1564% on VDD and 1.2747% on VSS (clean
-sign-off run of commit 943f8f2), within the top's 1.4%, and the tile 0.41%
-of its 0.6% (Static IR drop over the tiles).
+Power grid), sign-off reads 1.157% on VDD and 1.2753% on VSS in the release
+run of version 1.1, within the top's 1.4%, and the tile 0.41% of its 0.6%
+(Static IR drop over the tiles).
 
-The block draws 168.3 mW on the workload at TT (sign-off's power check at
-commit 008b220, with each tile at the 11.46 mW of its own run and the SRAMs at
-their stated power).
+The block draws 168.53 mW on the workload at TT (sign-off's power check in the
+release run of version 1.1, with each tile at the 11.46 mW of its own run and
+the SRAMs at their stated power).

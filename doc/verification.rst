@@ -316,6 +316,15 @@ block 30 of 30 and 20 of 20), the scan shift through every chain and the
 reset from X of the tile, of the block and of the RTL at ``TAPS`` 2, 3 and 4,
 all passing.
 
+At the release commit 8d33a86 (version 1.1), whose RTL and testbench are
+those of 92e3f20, ``make signoff`` in a clean clone gives at both levels
+sign-off's bench (15 items on the tile, 16 on the block), gate-level runs (24
+items each), coverage (100% of lines and branches), mutants (tile 29 of 30 and
+18 of 20 caught, block 30 of 30 and 20 of 20), the scan shift through every
+chain and the reset from X of the tile, of the block and of the RTL at
+``TAPS`` 2, 3 and 4, all passing. ``make bench-taps`` was not run again for
+version 1.1, since neither the RTL nor the testbench changed.
+
 .. list-table::
    :header-rows: 1
 
