@@ -139,7 +139,8 @@ First review
        x = 83 um on M6 (about 70% of the 900 usable), and the north band's
        wires fill 53 to 82% of its M2, M4 and M6 tracks; the check
        ``rxeq/route/overflow`` fails on the 17 tracks, which stay open
-       (``runs/route_overflow.rst``).
+       (``runs/route_overflow.rst``). The release run of version 1.1 reads
+       the same 17 tracks (``runs/release.rst``).
    * - R13
      - The tile's IR run fed its M5 straps along their whole length while the
        top fed the tile at the same pins, so the drop along M5 was counted
@@ -162,7 +163,8 @@ First review
        With each repair round in a session of its own, the straps are in
        the flow from commit 579219f, and sign-off reads 1.1564% and
        1.2747% (clean sign-off run of commit 943f8f2; Static IR drop over
-       the tiles).
+       the tiles), and 1.157% and 1.2753% in the release run of version 1.1
+       (``runs/release.rst``).
 
 Second review
 -------------
