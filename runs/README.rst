@@ -374,6 +374,15 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 10 tracks at global route
      -
      -
+   * - Release 1.1, clean make signoff, 8d33a86 (:doc:`release`)
+     - both, 4
+     - GDS, SIGNOFF PASS at both levels, with the release bars; every project check passed but the listed overflow and hand-off constraints
+     - +5.6
+     - 0
+     - +6.5
+     - 17 tracks at global route
+     - 0
+     - 62,328 die
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and

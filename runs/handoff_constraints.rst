@@ -8,7 +8,9 @@ block's GDS held every library cell that the tile shares with the top twice.
 This record covers the changes made for version 1.1 and the runs that showed
 them. Every figure below comes from the layouts of the clean run of commit
 22d1bd0, which version 1.1 keeps, rebuilt into a hand-off by ``make handoff
-HANDOFF_SRC=`` that run's build folder on commit 8d33a86.
+HANDOFF_SRC=`` that run's build folder with the scripts of commit 8d33a86. The
+release run of version 1.1 built the same layouts from a clean clone and gave
+the same comparison and Liberty figures in its checks (``runs/release.rst``).
 
 Stand-alone constraints
 -----------------------
