@@ -481,12 +481,10 @@ and FF, and the tree builder's own latency and skew at SS.
      - 191.6, 117.0
      - +14.2, +12.6, +10.0
 
-The tree builder's report for the clusters of 48 and of 64::
-
-   [INFO CTS-0102]  Path depth 6 - 6
-   [INFO CTS-0901]  Latency 178.8 - 186.3 ps, skew 7.5 ps, largest slew at a register 37.9 ps, wire 5178 um
-   [INFO CTS-0102]  Path depth 5 - 6
-   [INFO CTS-0901]  Latency 170.3 - 182.8 ps, skew 12.5 ps, largest slew at a register 52.9 ps, wire 4998 um
+The tree builder reported, for the clusters of 48, a path depth of 6 on every
+branch, a latency of 178.8 to 186.3 ps, 7.5 ps of skew, at most 37.9 ps of
+slew at a register and 5,178 um of wire; for the clusters of 64, a depth of 5
+to 6, 170.3 to 182.8 ps, 12.5 ps of skew, 52.9 ps of slew and 4,998 um.
 
 Larger clusters and stronger cells moved the latest flop by at most 4 ps and
 left the depth at six on the gated branches. Copying the clock gates and a

@@ -33,11 +33,11 @@ The repair runs on the placement's estimate, with the trunk and the group
 delay chains built and balanced, and with the functional constraints read
 behind the tree. It found 1,396 ends that missed hold, the worst by 98.0 ps
 (``u_inport/port_data[105]``, an input port path), and stopped with every
-end met::
+end met: its table starts at -98.0 ps and -20,569.4 ps of total, and ends
+with 61 cells resized, 4,850 buffers added (0.7% of area) and the worst end
+at +9.3 ps (``u_update/gather_data[18]``, a scan input). The stage then
+reported::
 
-   [INFO RSZ-0046] Found 1396 endpoints with hold violations.
-           0 |  0 |    0 | 0 | +0.0% | -98.002 | -20569.351 | u_inport/port_data\[105\]$_DFF_P_/D
-       final | 61 | 4850 | 0 | +0.7% |   9.312 |      0.000 | u_update/gather_data\[18\]$_SDFF_PP0_/SI
    cts: hold 18.6 ps at SS, 5.2 ps at FF
 
 The 4,850 buffers sit in 1,947 runs. FF drove 3,929 of them and SS 921, the

@@ -607,12 +607,8 @@ version 1.1, so the keep-out was dropped. The placement's loss came from the reg
 east (``_6298_`` at x = 410.0 um under tile 4, against 176.6 um), the
 crossings ``u_cfg/cross_rdata[*]`` from ``u_ahb/cross_addr[*]`` began the
 placement's setup repair at -1,118.2 ps against -823.6 ps, and the repair
-stopped early:
-
-::
-
-   [INFO RSZ-9960] The target was taken to be out of reach: at the pace of
-   the first steps over 10 % of the period would stay missed.
+stopped early, judging from the pace of its first steps that more than 10%
+of the period would stay missed.
 
 Results
 ~~~~~~~
@@ -760,12 +756,9 @@ against -27.7 ps, ended at -34.5 ps and, with the miss over 4% of the
 period, left out the last sizing pass that took version 1.1 from -8.8 to
 +27.7 ps. The worst ends are ``u_tone/u_slots`` registers in the west region.
 At global route the sizing repair came to -162.0 ps from -300.6 ps and was
-then taken back whole, where version 1.1 kept its 4,605 resized cells:
-
-::
-
-   [INFO RSZ-9930] The repair is taken back (WNS -125.182, TNS -6203.6,
-   area +2.4%): it cost hold slack.
+then taken back whole, where version 1.1 kept its 4,605 resized cells. The
+router's log says that it took the repair back, at -125.2 ps of WNS,
+-6,203.6 ps of TNS and 2.4% of area, because the repair cost hold slack.
 
 The worst ends are then the north band's transport paths
 (``g_tile[7].u_tile/gat_row[0]`` at -299.7 ps, ``cup_data``, ``east_data``
