@@ -383,6 +383,15 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 17 tracks at global route
      - 0
      - 62,328 die
+   * - Top, hold repaired before setup on the global routes, on the clocking trial's tree (:doc:`grt_repair`)
+     - top, 4
+     - global route
+     - -87.8
+     - -4,134
+     - +7.4
+     - 5 tracks at global route
+     -
+     -
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
@@ -410,3 +419,4 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
    clock_insertion
    vt_recovery
    handoff_constraints
+   grt_repair

@@ -43,7 +43,9 @@ Its sizing is routed before a second hold repair, because detailed placement
 moves a few port buffers at that point and their new routes took 11.6 ps of
 hold from ``u_inport/middle_data[90]`` in the hold trial. The change is made
 of plain commands in ``flow/rxeq/post_grt.tcl``, and no option of the router
-is needed.
+is needed. It has been judged at global route only, so it is kept outside the
+flow as ``runs/grt_repair.patch`` against the layout scripts of commit
+615c343, until a trial has routed it.
 
 Results
 -------
@@ -51,7 +53,7 @@ Results
 All runs stop at global route, each on a copy of its trial's clock tree. The
 trial columns come from the probe ``runs/grt_repair.tcl``, driven by
 ``runs/grt_repair.sh`` (``GRT_HOLD_FIRST`` 1 or 2, ``GRT_ROUTE_SETUP`` 1); the
-last row of the clocking trial is the committed ``post_grt.tcl`` run on the
+last row of the clocking trial is ``post_grt.tcl`` with the patch run on the
 same copy. Hold buffers count those of every hold repair in the stage.
 Overflow is the count of tracks over the adjusted capacity, all with free
 tracks except where noted.
@@ -101,7 +103,7 @@ tracks except where noted.
      - 7.4
      - 1,457
      - 5
-   * - Clocking trial, committed ``post_grt.tcl``
+   * - Clocking trial, ``post_grt.tcl`` with the patch
      - -87.8
      - -4,134
      - 14.7
