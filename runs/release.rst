@@ -1,5 +1,160 @@
-Release 1.0
-===========
+Releases
+========
+
+Version 1.1
+-----------
+
+Version 1.1 is commit 8d33a86. It keeps the routed layouts of the clean run of
+commit 22d1bd0 and adds the hand-off's stand-alone constraints, the Liberty
+views of the shift mode, a GDS merge that reads each library cell once, and
+the manifest's statement of the GDS that sign-off reads. It was built and
+judged from a clean clone of that commit, with an empty build folder and four
+threads, in the background::
+
+   make signoff                                   # 18:49 to 20:47, 118 minutes, exit status 2 (below)
+   make handoff                                   # 20:47 to 20:50, 2 minutes, exit status 0
+   signoff run signoff/rxeq_tile.toml --release   # 19:12 to 19:34, 22 minutes, while the top was laid out
+   signoff run signoff/rxeq.toml --release        # 20:50 to 21:24, 34 minutes
+
+Both final DEFs have the same MD5 sums as 22d1bd0's (the tile
+60d2c47c935f90f9f438b92f9763b17a, the top 8b2614ac6e6d7e670f3732ed751f3cb8).
+The tile's GDS holds the same cells, shapes and layers as 22d1bd0's and
+differs only in the dates of its header. The top's GDS is new, because the
+merge no longer reads the tile's copies of the library cells and vias, and
+sign-off's DRC and LVS passed on it.
+
+Verdicts of 1.1
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off command
+     - Release bars
+     - Project's checks
+     - Scan shift, reset from X
+   * - ``rxeq_tile``
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS
+     - 7 passed, 0 failed (the latency is checked with the top)
+     - SCAN PASS, RESET PASS
+   * - ``rxeq``
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS
+     - 6 passed, 2 failed, both listed in ``signoff/pending``
+     - SCAN PASS (8 chains), RESET PASS on the block, and on the RTL at TAPS
+       2, 3 and 4
+
+The two failing checks are the top's global-route overflow (17 tracks at
+global route, 14 after the repair's reroute, against none) and the
+comparison of the hand-off's constraints with the flow's timing, which misses
+its 2 ps on the AHB-Lite inputs' setup at SS in both modes (4.80 ps) and the
+resets' setup at SS (2.43 ps), where the router's timer and OpenSTA differ on
+one AO32x1 arc (``runs/handoff_constraints.rst``). ``make signoff`` ends with
+exit status 2 on them, after the scan shift and the resets from X have run.
+
+Every item of the sign-off command's reports at both levels reads as in the
+clean run of 22d1bd0, apart from the paths of its files and the lock, which
+now holds the testbench as well.
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+From the release run's sign-off reports and project checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Setup slack at SS, routed
+     - +20.5 ps
+     - +5.6 ps
+   * - Hold slack, worst corner
+     - +5.6 ps
+     - +6.5 ps
+   * - Flat timing, setup / hold, both modes, SS, TT and FF
+     - +20.5 / +5.7 ps
+     - +1.1 / +5.5 ps
+   * - Clock insertion at SS / TT / FF
+     - 186.7 / 137.3 / 111.6 ps (limit 350)
+     - 594.9 / 455.9 / 382.0 ps (limit 595)
+   * - Clock skew at SS / TT / FF
+     - 11.9 / 8.3 / 9.8 ps (limit 80)
+     - 81.4 / 61.1 / 54.7 ps (limit 100)
+   * - Static IR drop
+     - 0.41% (limit 0.6)
+     - 1.157% VDD, 1.2753% VSS (limit 1.4)
+   * - Power on the workload, TT
+     - 11.46 mW
+     - 168.53 mW
+   * - Liberty views against the layout, worst over SS, TT and FF
+     - 0.5 ps in both modes
+     - 3.7 ps in both modes
+   * - Hand-off constraints against the flow's timing, worst group
+     - 0.43 ps
+     - 4.80 ps (AHB-Lite, listed), 0.56 ps otherwise
+   * - SLVT share
+     - 0%
+     - 0%
+   * - Latency, delay read to soft port
+     -
+     - 13 cycles (limit 15)
+   * - Global-route overflow
+     - 0
+     - 17 tracks (listed)
+
+Hand-off of 1.1
+~~~~~~~~~~~~~~~
+
+``make signoff`` and the ``make handoff`` after it each wrote 38 files with a
+manifest that names commit 8d33a86 and a clean tree: for each level the GDS,
+the LEF abstract, the netlist, SPEF at SS, TT and FF, Liberty of the
+functional and the shift mode at each corner, the stand-alone SDC of each mode
+and corner, and the clock arrival of each corner. The manifest says that each
+level's GDS equals the file that sign-off's DRC and LVS read, and names the
+two SRAM cells that are empty in the block's GDS, since the platform gives
+them as abstracts only. The GDS check found no library cell that differs from
+the platform's, no shape held twice, and the tile as placed equal to its own
+GDS on every drawn layer. The abstract check and the pin report pass.
+
+Excerpt of 1.1
+~~~~~~~~~~~~~~
+
+The top's sign-off in the release run::
+
+   PASS  lvs          7 of 7 items passed, 263 s
+   PASS  slack        42 of 42 items passed, 517 s
+   PASS  ir           2 of 2 items passed, 955 s
+   PASS  gatesim      24 of 24 items passed, 1224 s
+   PASS  mutants      2 of 2 items passed, 1945 s
+   PASS  drc          3 of 3 items passed, 1948 s
+   SIGNOFF PASS rxeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` on the same layouts::
+
+   SIGNOFF PASS rxeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's project checks that fail, both listed::
+
+   FAIL  rxeq/route/overflow  17 tracks at global route, 14 tracks in 13 gcells in congestion_post_repair.rpt (limit 0)
+   FAIL  rxeq/handoff_sdc/func/SS/ahb/setup  hand-off 521.94 ps, flow 517.14 ps, difference +4.80 ps
+   FAIL  rxeq/handoff_sdc/func/SS/resets/setup  hand-off 610.73 ps, flow 608.30 ps, difference +2.43 ps
+   FAIL  rxeq/handoff_sdc/shift/SS/ahb/setup  hand-off 6046.94 ps, flow 6042.14 ps, difference +4.80 ps
+   checks: 6 passed, 2 failed
+
+Not run for 1.1
+~~~~~~~~~~~~~~~
+
+A clean run on another machine; the IR drop with the chip's real bump
+positions; the stand-alone constraints in a timer other than OpenSTA; the
+layouts of the SRAM macros, which the chip's owner supplies.
+
+Version 1.0
+-----------
 
 Version 1.0 is commit 92e3f20. It was built and judged from a clean clone of
 that commit, with an empty build folder and four threads::
@@ -14,8 +169,8 @@ the top on the tile's views. Every routed database it built is the same, byte
 for byte, as the one of commit 008b220 that the closure record judged: the
 tile's DEF and the top's DEF have the same MD5 sums as that checkout's.
 
-Verdicts
---------
+Verdicts of 1.0
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +199,8 @@ exit status 2 because of that Liberty miss; the scan shift and the resets
 from X ran after it and passed. ``signoff run --release`` was not run, since
 the top is not signed off.
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 From the release run's sign-off reports and checks:
 
@@ -89,8 +244,8 @@ From the release run's sign-off reports and checks:
      - 8 symbols a cycle
      - 8 symbols a cycle
 
-Hand-off
---------
+Hand-off of 1.0
+~~~~~~~~~~~~~~~
 
 ``make handoff`` wrote 24 files to ``build/handoff`` with a manifest that
 names commit 92e3f20 and a clean tree: for each level the GDS (the top with
@@ -101,8 +256,8 @@ each corner. The abstract check and the merged-GDS check pass on the block;
 the pin report passes on both levels (495 pins of the block by side and slot,
 103 pin pairs of the tile).
 
-Found by this run
------------------
+Found by the run of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The first two clean runs stopped in the tile's part, each on a fault that the
 stage-by-stage runs in one checkout had hidden:
@@ -113,15 +268,15 @@ stage-by-stage runs in one checkout had hidden:
   netlist, before the top was built, and a failing check stopped the scan
   shift and the reset from X behind it (fixed in commit 92e3f20).
 
-Not run
--------
+Not run for 1.0
+~~~~~~~~~~~~~~~
 
 ``signoff run --release``; a second clean run on another machine; the IR
 drop with the chip's real bump positions (the block is fed over all of its M9
 straps, as sign-off assumes).
 
-Excerpt
--------
+Excerpt of 1.0
+~~~~~~~~~~~~~~
 
 The top's sign-off in the release run::
 

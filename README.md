@@ -11,53 +11,61 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
 ![Routed top: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
 
-**Status: both levels pass the sign-off command (SIGNOFF PASS) and its
-release bars, and every check of the project's but one: the top's global
-route leaves 17 tracks of overflow, against none. Figures from the clean
-`make signoff` of commit 22d1bd0 (`runs/route_overflow.rst`), which ended
-with exit status 2 on that listed miss.**
+**Status: version 1.1 (commit 8d33a86) is signed off. Both levels pass the
+sign-off command (SIGNOFF PASS) and its release bars, and every check of the
+project's but two, which are listed: the top's global route leaves 17 tracks
+of overflow against none, and the hand-off's constraints timed in OpenSTA
+differ from the flow's own timing by 4.8 ps on the AHB-Lite inputs at SS,
+against 2 ps. Figures from the release run of 1.1 (`runs/release.rst`).**
 Both levels are routed and streamed to GDS at full size (`TAPS` = 4). The tile
 (28 checks) and the top (30 checks: setup, hold, port skew, slew, static IR
 drop, DRC, LVS, equivalence, gate-level runs, coverage and mutants among
 them) pass, and so do the project's flat timing, clock, threshold-voltage,
 latency and Liberty checks, the scan shift through all eight chains and the
-resets from X. `signoff run --release` passes at both levels on the same
-layouts. The block's Liberty views agree with the routed layout within
-3.7 ps. Open: the project's check `rxeq/route/overflow` fails on the 17
-tracks, which detailed routing closes (no violations); it stands in
-`signoff/pending` after three attempts that missed, since the north band's
-wires fill 53 to 82% of its horizontal tracks along its whole length inside
-the frozen outline. Thin but met: the top's clock insertion at SS is
-594.9 ps, 0.1 ps inside its 595 ps limit; the flat timing keeps 1.1 ps on
-the soft-value output `soft_data[54]`, whose path runs over 314 um of wire
-through repair cells under tile 4 to a port 2 um from its tile's pin; the
-drop on VSS keeps 0.12 points of the top's 1.4%. After RTL freeze the gather
-was split in two halves on the sign-off setup report; the outlines are
-derived in the plan.
+resets from X. The hand-off holds stand-alone constraints for each mode and
+corner, Liberty views of both modes and a GDS equal to the one that sign-off
+reads (`runs/handoff_constraints.rst`). Thin but met: the top's clock
+insertion at SS is 594.9 ps, 0.1 ps inside its 595 ps limit; the flat timing
+keeps 1.1 ps on the soft-value output `soft_data[54]`, whose path runs over
+314 um of wire through repair cells under tile 3 to a port 2 um from its
+tile's pin; the drop on VSS keeps 0.12 points of the top's 1.4%. With the
+port budgets given as numbers, as the hand-off's constraints give them, the
+soft values miss their 400 ps budget by 21.9 ps at SS.
+
+Work after version 1.1 on main is not signed off: a stage that chooses each
+cell's threshold voltage by its slack (`runs/vt_recovery.rst`), and the
+records and trials of the clock insertion, the soft-value outputs, the cells
+by kind and the hold buffers (`runs/clock_insertion.rst`,
+`runs/soft_outputs.rst`, `runs/cell_kinds.rst`, `runs/hold_buffers.rst`).
+In each of the three top trials the global route's setup repair was taken
+back because ends that missed hold before it still missed after it. Repairing
+hold first kept the repair on all three trial trees at global route
+(`runs/grt_repair.rst`, kept as a patch until a trial has routed it).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, clean run, commit 22d1bd0 |
-| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, clean run, commit 22d1bd0 |
-| Compute clock at SS, top | 888.889 ps | WNS +5.6 ps routed, hold +27.3 / +6.5 ps at SS / FF | top sign-off, clean run, commit 22d1bd0 |
-| Flat timing, top | 0 ps at SS, TT, FF | setup +1.1 ps, hold +5.5 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, clean run, commit 22d1bd0 |
-| Tile utilization | 58% | 57.70% after placement | tile flow, clean run, commit 22d1bd0 |
-| Top utilization | 53% | 54.30% after placement | top flow, clean run, commit 22d1bd0 |
+| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, release run of 1.1, commit 8d33a86 |
+| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, release run of 1.1, commit 8d33a86 |
+| Compute clock at SS, top | 888.889 ps | WNS +5.6 ps routed, hold +27.3 / +6.5 ps at SS / FF | top sign-off, release run of 1.1, commit 8d33a86 |
+| Flat timing, top | 0 ps at SS, TT, FF | setup +1.1 ps, hold +5.5 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, release run of 1.1, commit 8d33a86 |
+| Tile utilization | 58% | 57.70% after placement | tile flow, release run of 1.1, commit 8d33a86 |
+| Top utilization | 53% | 54.30% after placement | top flow, release run of 1.1, commit 8d33a86 |
 | Cells, tile / block as placed | about 26,000 / 225,000 | 22,005 / 220,587 | `runs/trial_synthesis.rst`, commit 4bf406d |
-| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, clean run, commit 22d1bd0 |
-| Tile clock insertion, skew | 350 ps, 80 ps | 186.7 ps at SS, skew 11.9 ps | `make LEVEL=rxeq_tile checks`, clean run, commit 22d1bd0 |
-| Block insertion, skew | 595 ps, 100 ps | 594.9 ps at SS (0.1 ps margin), skew 81.4 / 61.1 / 54.7 ps at SS / TT / FF | `make LEVEL=rxeq checks`, clean run, commit 22d1bd0 |
-| Port skew, block | 44.4 ps | 34.1 / 25.8 / 23.0 ps at SS / TT / FF | top sign-off, clean run, commit 22d1bd0 |
-| Static IR drop, tile share | 0.6% | 0.41% | tile sign-off, clean run, commit 22d1bd0 |
-| Static IR drop, top share | 1.4% | 1.157% VDD, 1.2753% VSS | top sign-off, clean run, commit 22d1bd0 |
-| Slew, data pins | 320 ps | no pin over at SS, TT or FF (worst 294.8 ps at SS) | top sign-off, clean run, commit 22d1bd0 |
-| Top routing | no overflow, no violations | 17 tracks of overflow at global route (open: `rxeq/route/overflow` fails, listed), no violations after detailed route, DRC and LVS pass | top flow and sign-off, clean run, commit 22d1bd0 |
-| Liberty views against the layout | 10 ps | tile 0.5 ps; block 3.7 ps | `make checks`, clean run, commit 22d1bd0 |
-| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks`, clean run, commit 22d1bd0 |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off, clean run, commit 22d1bd0 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off, clean run, commit 22d1bd0 |
+| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, release run of 1.1, commit 8d33a86 |
+| Tile clock insertion, skew | 350 ps, 80 ps | 186.7 ps at SS, skew 11.9 ps | `make LEVEL=rxeq_tile checks`, release run of 1.1, commit 8d33a86 |
+| Block insertion, skew | 595 ps, 100 ps | 594.9 ps at SS (0.1 ps margin), skew 81.4 / 61.1 / 54.7 ps at SS / TT / FF | `make LEVEL=rxeq checks`, release run of 1.1, commit 8d33a86 |
+| Port skew, block | 44.4 ps | 34.1 / 25.8 / 23.0 ps at SS / TT / FF | top sign-off, release run of 1.1, commit 8d33a86 |
+| Static IR drop, tile share | 0.6% | 0.41% | tile sign-off, release run of 1.1, commit 8d33a86 |
+| Static IR drop, top share | 1.4% | 1.157% VDD, 1.2753% VSS | top sign-off, release run of 1.1, commit 8d33a86 |
+| Slew, data pins | 320 ps | no pin over at SS, TT or FF (worst 294.8 ps at SS) | top sign-off, release run of 1.1, commit 8d33a86 |
+| Top routing | no overflow, no violations | 17 tracks of overflow at global route (open: `rxeq/route/overflow` fails, listed), no violations after detailed route, DRC and LVS pass | top flow and sign-off, release run of 1.1, commit 8d33a86 |
+| Liberty views against the layout | 10 ps | tile 0.5 ps; block 3.7 ps, functional and shift views | `make checks`, release run of 1.1, commit 8d33a86 |
+| Hand-off constraints against the flow's timing | 2 ps a port group | tile 0.43 ps; block 0.56 ps, but 4.80 ps on the AHB-Lite inputs and 2.43 ps on the resets at SS (open: `rxeq/handoff_sdc`, listed) | `make checks`, release run of 1.1, commit 8d33a86 |
+| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks`, release run of 1.1, commit 8d33a86 |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off, release run of 1.1, commit 8d33a86 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off, release run of 1.1, commit 8d33a86 |
 
 ## Building and testing
 
@@ -91,9 +99,31 @@ synthesis, layout, simulation and equivalence tools and the versions used are
 listed in [tools/README.rst](tools/README.rst); OpenROAD-flow-scripts with its
 ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout and Python 3.
 
+## Release 1.1
+
+Version 1.1 is commit 8d33a86. It keeps the routed layouts of commit 22d1bd0,
+byte for byte in their DEFs, and is signed off by the sign-off command at both
+levels, with `signoff run --release` passing at both. `make signoff` and
+`make handoff` were run from a clean checkout with an empty build folder
+(`runs/release.rst`). The hand-off (38 files with a manifest) adds to 1.0's
+views the stand-alone constraints of each mode and corner, Liberty views of the
+shift mode, and a GDS that holds each library cell once and equals the one
+that sign-off's DRC and LVS read. The SRAM cells in the block's GDS are empty,
+since the platform gives them as abstracts only.
+
+- Listed misses, in `signoff/pending`: the top's global-route overflow (17
+  tracks, against none; the north band's wires fill 53 to 82% of its
+  horizontal tracks inside the frozen outline, `runs/route_overflow.rst`), and
+  the hand-off's constraints against the flow's timing on the AHB-Lite inputs
+  and the resets at SS (4.80 and 2.43 ps against 2 ps; the two timers differ
+  on one cell arc). `make signoff` ends with exit status 2 on them.
+- The integration notes give the clock reference, the stand-alone constraints
+  and how the project's own timing of the outputs differs from them, and the
+  lines that scope the crossings and `rst_n` to the block's instance.
+
 ## Release 1.0
 
-Version 1.0 is commit 92e3f20. It holds the RTL, constraints, layout scripts
+Version 1.0 is commit 92e3f20 and was released **not signed off**. It holds the RTL, constraints, layout scripts
 and sign-off configurations of both levels; `make signoff` and `make handoff`
 rebuild from it the routed tile and top (the same databases, byte for byte, as
 commit 008b220's), their sign-off reports and the hand-off views with a
@@ -131,7 +161,7 @@ global-route overflow stay as above.
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records
-- [runs/release.rst](runs/release.rst): the release run of version 1.0
+- [runs/release.rst](runs/release.rst): the release runs of versions 1.1 and 1.0
 - [runs/straps_signoff.rst](runs/straps_signoff.rst): the clean sign-off run with the tiles' straps
 - [runs/port_buffers.rst](runs/port_buffers.rst): the inputs' buffers at their pins and the clean sign-off run of commit 5d50114
 - [runs/route_overflow.rst](runs/route_overflow.rst): the global-route overflow, its check, the attempts at it and the clean sign-off run of commit 22d1bd0
