@@ -166,3 +166,6 @@ global-route overflow stay as above.
 - [runs/port_buffers.rst](runs/port_buffers.rst): the inputs' buffers at their pins and the clean sign-off run of commit 5d50114
 - [runs/route_overflow.rst](runs/route_overflow.rst): the global-route overflow, its check, the attempts at it and the clean sign-off run of commit 22d1bd0
 - [runs/cell_kinds.rst](runs/cell_kinds.rst): where the cells that layout adds to synthesis come from, stage by stage, and the cells that no timing need may hold
+- [runs/handoff_constraints.rst](runs/handoff_constraints.rst): the stand-alone constraints, shift views and GDS merge of version 1.1, and how the project's own timing of the outputs differs from the constraints
+- [runs/clock_insertion.rst](runs/clock_insertion.rst): where the block's clock insertion goes, and the trials of the budget's rules
+- [runs/soft_outputs.rst](runs/soft_outputs.rst), [runs/hold_buffers.rst](runs/hold_buffers.rst), [runs/grt_repair.rst](runs/grt_repair.rst), [runs/vt_recovery.rst](runs/vt_recovery.rst): trials after version 1.1
