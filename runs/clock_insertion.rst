@@ -1055,3 +1055,120 @@ Not checked
 - A second trial was not run.
 - The threshold-voltage stage, which version 1.1 did not have, ran after the
   repairs. It held setup at -65.5 ps.
+
+Trial of the rules with the hold-first repair
+---------------------------------------------
+
+The budget's rules of the trial above were built once more, now together with
+the hold-first repair on the global routes (record Repair on the global
+routes, section Fix), to see whether the setup repair kept at global route
+carries through to the final layout. The trial commit 77bc8df applies the
+rules' patch on top of the hold-first repair, and the build is
+``rxeq-h-grt``. The floorplan and placement were again taken from version
+1.1's build, since they read none of the changed scripts, and their stamps were written anew so that make ran
+every stage from the clock tree on. The tile is version 1.1's routed tile,
+with its views, netlist and parasitics. Four threads were used.
+
+The run was stopped in the second repair round, since it could not reach the
+final layout in the 80 minutes set for the trial. The detailed route took
+13 minutes against under 2 minutes in the clocking trial, and round 0 and the
+first repair round took 15 and 19 minutes, most of it in routing their changed
+nets again. No final layout was written, so none of the flat clock figures
+could be taken.
+
+.. list-table:: Stage reports, version 1.1, the clocking trial and this trial
+   :header-rows: 1
+
+   * - Figure
+     - Version 1.1
+     - Clocking trial
+     - This trial
+   * - Global route, setup at SS, WNS and TNS (ps)
+     - -76.9, -2,657
+     - -318.5, -34,103
+     - -87.8, -4,134
+   * - Global route, hold at SS and FF (ps)
+     - 27.7, 2.0
+     - 23.3, 7.5
+     - 14.7, 7.4
+   * - Overflow, full route and after the repair (tracks)
+     - 17, 14
+     - 18, 18
+     - 18, 5
+   * - Tile pins at global route, stage report, SS (ps)
+     - 415.8
+     - 402.7
+     - 402.7
+   * - Routed, after round 0, setup at SS, WNS and TNS (ps)
+     - -65.2, -1,611
+     - -175.1, -4,771
+     - -100.2, -3,438
+   * - Routed, after round 0, hold at SS and FF (ps)
+     - 22.9, 2.0
+     - 12.1, -2.8
+     - 4.4, -0.9
+   * - First repair round, setup at SS and hold at FF (ps)
+     - +1.1, 6.5
+     - -78.6, 6.1
+     - -39.4, 7.1, with 1,243 routing violations left
+   * - After the repairs, setup at SS, WNS and TNS (ps)
+     - +5.0, 0.0
+     - -65.6, -3,315
+     - not reached
+   * - After the repairs, hold at SS and FF (ps)
+     - 25.2, 6.5
+     - 26.6, 6.1
+     - not reached
+   * - Final, setup at SS, WNS and TNS (ps)
+     - +5.0, 0.0
+     - -65.5, -3,306
+     - not reached
+   * - Latest flop, SS, TT, FF (ps)
+     - 594.9, 455.9, 382.0
+     - 556.3, 430.9, 362.9
+     - not reached
+
+The clock tree stage reported exactly the clocking trial's figures, and the
+global route gave the probe's figures: -87.8 ps and TNS -4,134 ps at SS,
+hold 14.7 ps at SS and 7.4 ps at FF, with the setup repair's sizing kept. The
+full route's overflow is the clocking trial's 18 tracks, and the reroutes
+after the repair leave 5 gcell edges one track over, all with free tracks.
+The overflow check still fails on both counts, as it does for version 1.1.
+
+After the detailed route and the port buffers of round 0, setup reads
+-100.2 ps at SS against -175.1 ps in the clocking trial, and the worst
+ends are the ``hclk`` crossings from ``u_ahb/cross_addr`` into
+``u_cfg/cross_rdata``. Hold at FF is 0.9 ps short (TNS -2.1 ps), where the
+clocking trial was 2.8 ps short. The balance on the routed extraction then
+moved the groups as in the clocking trial:
+
+.. code-block:: text
+
+   clock: west20 +44.5 ps from the goal, cells of 17.5 ps, -3 cells
+   clock: west21 +40.0 ps from the goal, cells of 17.2 ps, -2 cells
+   clock: groups balanced to 175.0 ps after the tile pins (355.2 ps), 2 cells added, 43 taken out
+
+The west region's groups and clock gates again give up two or three delay
+cells each, 34 to 52 ps at SS, so the ``hclk`` crossings that they capture
+lose as much clock as in the clocking trial. The hold-first repair therefore
+starts the routed repairs 75 ps closer. The first repair round ended at
+-39.4 ps,
+against -78.6 ps in the clocking trial, but its route left 1,243 violations
+for the next round to clear, so that figure was timed on wires that are not
+yet legal. The second round's route was still working through them, with
+852 violations at its last report, when the run was stopped.
+
+Not checked
+~~~~~~~~~~~
+
+- The repair rounds after the first, the threshold-voltage stage, fill and the
+  final stage did not run, so there is no final timing, no effect of the
+  threshold-voltage stage to report, and no GDS.
+- Why the detailed route and round 0 took about eight times as long as in the
+  clocking trial, and where the first repair round's 1,243 violations lie,
+  was not traced.
+- The clock check (group means against the tiles' mean), the probe's latest
+  flop, block skew, tile pins, mirror pairs and port-register skew, and the
+  flat setup and hold checks all need the final netlist and parasitics and
+  were not run.
+- Sign-off was not run.
