@@ -1062,9 +1062,9 @@ Trial of the rules with the hold-first repair
 The budget's rules of the trial above were built once more, now together with
 the hold-first repair on the global routes (record Repair on the global
 routes, section Fix), to see whether the setup repair kept at global route
-carries through to the final layout. The trial commit 77bc8df applies the
-rules' patch on top of the hold-first repair, and the build is
-``rxeq-h-grt``. The floorplan and placement were again taken from version
+carries through to the final layout. The layout scripts were those of commit
+364ffb5 with ``runs/grt_repair.patch`` and ``runs/clock_rules.patch``
+applied, and the build is ``rxeq-h-grt``. The floorplan and placement were again taken from version
 1.1's build, since they read none of the changed scripts, and their stamps were written anew so that make ran
 every stage from the clock tree on. The tile is version 1.1's routed tile,
 with its views, netlist and parasitics. Four threads were used.
