@@ -392,6 +392,15 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 5 tracks at global route
      -
      -
+   * - Top, clocking rules with the hold-first repair, on 22d1bd0's placement (:doc:`clock_insertion`)
+     - top, 4
+     - second repair round on the routed layout, stopped
+     - -100.2 after routing, -39.4 after the first round
+     - -3,438 after routing
+     - +7.1
+     - 18 tracks at global route, 5 after its repair
+     -
+     -
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
