@@ -313,8 +313,8 @@ the direction in registers that no reset clears, raises ``req``, and keeps
        high
    * - ``req`` rises
      - ``hclk`` edge ``H``: ``a + 1`` if the handshake is idle there (``req``
-       low and the synchronized ``ack`` low), else the first later edge at
-       which it is
+       low and the synchronized ``ack`` low) and ``hresetn`` is high, else the
+       first later edge at which both hold
    * - first and second synchronizer stages
      - ``c1``, the first ``clk`` edge after ``H``, and ``c1 + 1``
    * - the access lands, ``ack`` rises
@@ -389,7 +389,9 @@ Requests on one resource
      - The transfer is lost. The compute side drops ``ack`` while it sees the
        fabric side in reset and serves no request until it has seen ``req``
        low. A write that reached ``c1 + 2`` before the reset was seen has
-       landed with its full address and data. Otherwise it has not.
+       landed with its full address and data. Otherwise it has not. ``req``
+       rises only at an edge at which ``hresetn`` is high, so a write whose
+       ``req`` had not risen when ``hresetn`` fell never lands.
    * - A transfer right after ``hresetn`` rises
      - Accepted at the first ``hclk`` edge at which ``hresetn`` is high. It may
        wait longer than usual while the handshake returns to idle.

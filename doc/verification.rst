@@ -176,9 +176,10 @@ Runs
        it, and ``hresetn`` at steps of 50 ps around the edge at which the
        request rises. The same again at exact minimum lengths every 870 ps,
        where a quarter of the transfers are reads of ``CAP_RDDATA``. After
-       each, every setting is read back. A cut write must have landed whole or
-       not at all, a cut read must have stepped ``CAP_RDADDR`` at most once,
-       and no other setting may change. Writes driven onto the bus while
+       each, every setting is read back. When ``hresetn`` falls the bench's
+       master drops its write data, as a master in reset may. A cut write
+       must have landed whole or not at all, a cut read must have stepped
+       ``CAP_RDADDR`` at most once, and no other setting may change. Writes driven onto the bus while
        ``hresetn`` is low must be ignored. The run brings the block up from
        random register contents with both resets at their minimum lengths.
    * - ``regs``

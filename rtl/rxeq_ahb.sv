@@ -102,6 +102,9 @@ module rxeq_ahb #(
   assign waiting = !ahb_readyout && !ahb_resp;
 
   // Response and handshake. A handshake transfer waits with ahb_readyout and ahb_resp both low. An ERROR holds ahb_resp high for one cycle with ahb_readyout low and one with it high.
+  // req rises only at an edge where hresetn is high, since a master in reset need not hold its write data. The
+  // req register is the only one that samples hresetn for this: the write data taken at the same edge is used
+  // only once req has risen, and the data is taken no more once it has.
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       ahb_readyout <= 1'b1;
@@ -128,7 +131,7 @@ module rxeq_ahb #(
       if (!cross_write) begin
         ahb_rdata <= cross_rdata;
       end
-    end else if (!req && !ack_seen) begin
+    end else if (!req && !ack_seen && hresetn) begin
       req <= 1'b1;
     end
   end
