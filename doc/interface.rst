@@ -72,7 +72,9 @@ arrival at the block's port registers (see :doc:`integration`).
      - out
      -
      - west
-     - AHB-Lite HREADYOUT, HRDATA, HRESP (1 for ERROR), on ``hclk``
+     - AHB-Lite HREADYOUT, HRDATA, HRESP (1 for ERROR), on ``hclk``;
+       ``ahb_readyout`` is high and ``ahb_resp`` low outside this slave's own
+       data phases
    * - ``scan_en``
      - in
      - 1
@@ -229,7 +231,8 @@ lives on the compute side and is reached through the crossing below.
      - ``STATUS``
      - RO
      - [0]
-     - 1
+     - 1 while ``rst_n`` holds the compute side; ``hresetn`` does not change
+       it
      - the compute side is in reset, as the fabric side sees it
    * - 0x020
      - ``CAP_CTRL``
@@ -324,10 +327,10 @@ the direction in registers that no reset clears, raises ``req``, and keeps
    * - last data-phase cycle (OKAY, read data valid)
      - the cycle after ``h1 + 2``, when ``req`` falls
    * - the handshake is idle again
-     - the fabric side sees ``ack`` low, two ``hclk`` edges after the first
-       ``hclk`` edge that follows the ``clk`` edge at which ``ack`` falls; ``ack``
-       falls at the second ``clk`` edge after the first ``clk`` edge after
-       ``req`` falls
+     - the fabric side sees ``ack`` low at ``hclk`` edge ``h2 + 2``, where
+       ``h2`` is the first ``hclk`` edge after the ``clk`` edge at which ``ack``
+       falls; a waiting ``req`` rises there. ``ack`` falls at the second
+       ``clk`` edge after the first ``clk`` edge after ``req`` falls
 
 Where an edge of the other clock falls in a synchronizer's setup window,
 silicon may take the next edge instead, and every later step moves with it.
@@ -344,8 +347,9 @@ The fabric side answers ``STATUS`` and every ERROR without a handshake:
 OKAY with no wait state, or ERROR in two cycles (``ahb_readyout`` low then high,
 ``ahb_resp`` high in both). ``STATUS`` returns the synchronized reset state as
 it is held just before the address phase's edge. A read of ``CAP_RDDATA`` while a capture is running
-goes through the handshake and ends with ERROR, and ``CAP_RDADDR`` is left as it
-was.
+goes through the handshake and ends with ERROR in the cycles after ``h1 + 2``
+and ``h1 + 3``, with ``req`` falling at ``h1 + 2``, and ``CAP_RDADDR`` is left
+as it was.
 
 Requests on one resource
 ------------------------
@@ -373,8 +377,8 @@ Requests on one resource
        them gets ERROR and leaves ``CAP_RDADDR`` as it was. A read that lands
        at ``E + 257`` or later returns the captured data.
    * - ``CAP_CTRL`` written without start while a capture is running
-     - The capture goes on, and the entries written after the landing edge
-       take the new source and group.
+     - The capture goes on, and entries from the one registered at the landing
+       edge on take the new source and group.
    * - ``CAP_RDDATA`` reads
      - One at a time, in order, since the bus has one transfer outstanding.
    * - Access to a compute-side address while the compute side is in reset
@@ -391,10 +395,19 @@ Requests on one resource
        low. A write that reached ``c1 + 2`` before the reset was seen has
        landed with its full address and data. Otherwise it has not. ``req``
        rises only at an edge at which ``hresetn`` is high, so a write whose
-       ``req`` had not risen when ``hresetn`` fell never lands.
+       ``req`` had not risen when ``hresetn`` fell never lands. A read of
+       ``CAP_RDDATA`` that reached ``c1 + 2`` before the reset was seen has
+       stepped ``CAP_RDADDR``, unless a capture refused it.
    * - A transfer right after ``hresetn`` rises
      - Accepted at the first ``hclk`` edge at which ``hresetn`` is high. It may
-       wait longer than usual while the handshake returns to idle.
+       wait up to one ``hclk`` cycle longer than usual while the handshake
+       returns to idle.
+   * - Accesses after ``rst_n`` falls
+     - With ``j`` the first ``hclk`` edge after the third ``clk`` edge that
+       follows the fall of ``rst_n``, ``STATUS`` reads 1 and compute-side
+       address phases are refused from edge ``j + 2``. A transfer accepted
+       before that ends with ERROR, or with OKAY if it landed before the reset
+       took hold.
    * - Samples and accesses after ``rst_n`` rises
      - With ``k`` the first ``clk`` edge after ``rst_n`` rises, a word at edge
        ``k + 4`` is accepted. With ``h`` the first ``hclk`` edge after ``clk``

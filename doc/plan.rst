@@ -419,7 +419,11 @@ of such a transfer may or may not have landed. The details are in
 Clocks
 ------
 
-``clk`` (888.889 ps) and ``hclk`` (2.5 ns) are asynchronous. The port budgets
+``clk`` (888.889 ps) and ``hclk`` (2.5 ns) are asynchronous. In functional use
+``hclk``'s period must be more than twice ``clk``'s: after ``hresetn`` rises,
+the compute side must see the fabric reset end before it sees the next ``req``
+rise. The rated periods meet it, and two ``NCO_FREQ`` writes then always land
+more than eight ``clk`` edges apart. The port budgets
 count from the mean arrival of ``clk`` at the block's port registers, at each
 corner: the integrator balances the front end's and the decoder's clocks to
 the insertion published in :doc:`integration` for each corner. Under that
