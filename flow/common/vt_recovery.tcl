@@ -112,6 +112,125 @@ namespace eval vt {
     expr {[dict get $now slews] <= [dict get $floor slews] && [dict get $now loads] <= [dict get $floor loads]}
   }
 
+  # Names of the cells on a path from an input port or to an output port, the registers that end the paths
+  # among them. The walk goes through the layout's nets cell by cell and stops at registers; the ports named
+  # in skip, and clock and supply nets, start no walk.
+  proc port_cones {skip} {
+    variable block
+    set cells [dict create]
+    set seen [dict create]
+    set back {}
+    set forth {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getName] in $skip || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} {
+        continue
+      }
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend back $net
+      } elseif {[$bterm getIoType] eq "INPUT"} {
+        lappend forth $net
+      }
+    }
+    # Back from the outputs to the registers that launch their paths
+    while {[llength $back]} {
+      set net [lindex $back end]
+      set back [lrange $back 0 end-1]
+      if {[dict exists $seen b[$net getId]]} {
+        continue
+      }
+      dict set seen b[$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        dict set cells [$inst getName] 1
+        if {[[$inst getMaster] isSequential]} {
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          set in [$pin getNet]
+          if {[$pin isInputSignal] && $in ne "NULL" && [$in getSigType] in {SIGNAL RESET SCAN}} {
+            lappend back $in
+          }
+        }
+      }
+    }
+    # Forth from the inputs to the registers that capture their paths
+    while {[llength $forth]} {
+      set net [lindex $forth end]
+      set forth [lrange $forth 0 end-1]
+      if {[dict exists $seen f[$net getId]]} {
+        continue
+      }
+      dict set seen f[$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        dict set cells [$inst getName] 1
+        if {[[$inst getMaster] isSequential]} {
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          set out [$pin getNet]
+          if {[$pin isOutputSignal] && $out ne "NULL" && [$out getSigType] in {SIGNAL RESET SCAN}} {
+            lappend forth $out
+          }
+        }
+      }
+    }
+    return $cells
+  }
+
+  # Where setup or hold has fallen under the floor, undo the swaps on the failing paths and on the clock nets
+  # of their registers, since a swapped register's clock pin moves its neighbours' clock arrival. Return the
+  # cells still swapped.
+  proc undo_floor {swapped floor} {
+    variable block
+    set suspects [dict create]
+    foreach {key delay scene} {setup_slow max slow setup_fast max fast hold_slow min slow hold_fast min fast} {
+      set limit [dict get $floor $key]
+      if {[worst_slack -$delay -scene $scene] >= $limit} {
+        continue
+      }
+      foreach path [find_timing_paths -path_delay $delay -scene $scene -sort_by_slack -group_path_count 50 \
+                      -slack_max $limit] {
+        foreach point [get_property $path points] {
+          set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+          if {$inst eq "NULL"} {
+            continue
+          }
+          dict set suspects [$inst getName] 1
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+              foreach load [$net getITerms] {
+                dict set suspects [[$load getInst] getName] 1
+              }
+            }
+          }
+        }
+      }
+    }
+    set left {}
+    set undone 0
+    foreach inst $swapped {
+      if {[dict exists $suspects [$inst getName]]} {
+        replace_cell $inst [regsub {_R$} [[$inst getMaster] getName] {_L}]
+        incr undone
+      } else {
+        lappend left $inst
+      }
+    }
+    if {$undone} {
+      puts "vt: undid $undone swaps on paths under the floor and on their registers' clock nets"
+    }
+    return $left
+  }
+
   # Undo the swaps that leave a path through the cell under the margin, and return the cells still swapped
   proc undo_short {swapped} {
     variable margin
@@ -131,18 +250,37 @@ namespace eval vt {
 vt::extract
 set start [vt::summary before]
 
-# Keep setup at the margin or at its present value where it is less, and hold, slew and load where they are
+# Keep setup at the margin or at its present value where it is less, and hold, slew and load where they are.
+# Hold may move by 0.05 ps at most: the new fill's couplings move it by a few thousandths of a picosecond on
+# paths that no swap touches (the tile's fast hold from 6.254 to 6.253 ps).
 set floor $start
 foreach key {setup_slow setup_fast} {
   dict set floor $key [expr {min([dict get $start $key], $vt::margin)}]
+}
+foreach key {hold_slow hold_fast} {
+  dict set floor $key [expr {[dict get $start $key] - 0.05}]
 }
 
 # Collect the LVT cells with an RVT twin, apart from those that the flow marked as not to be touched. Leave
 # the clock tree's buffers, gates and delay cells alone: the top's insertion keeps 0.1 ps to its limit and
 # the tree was balanced on their delays. Registers do go, since only their clock pins' load reaches the tree.
+# On the tile, leave every cell on a path from or to a port as it is as well: those paths run on through the
+# block, and the tile's port budgets bound them only as a share of the whole path, so its slack here is not
+# the path's. That takes the whole cone of each port, the registers at its ends among them, but not the
+# clock and the scan enable, which reach every register. The top judges its own cells on the whole path,
+# since it times the tiles by their views.
+set port_cells [dict create]
+if {!$top} {
+  set port_cells [vt::port_cones {clk scan_en}]
+  if {![dict size $port_cells]} {
+    error "vt: no cell found on the tile's port paths"
+  }
+}
+
 set candidates {}
 set clock_cells 0
 set kept_cells 0
+set port_path_cells 0
 foreach inst [$vt::block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}
@@ -165,9 +303,14 @@ foreach inst [$vt::block getInsts] {
     incr clock_cells
     continue
   }
+  if {[dict exists $port_cells [$inst getName]]} {
+    incr port_path_cells
+    continue
+  }
   lappend candidates $inst
 }
-puts "vt: [llength $candidates] LVT cells to try, $clock_cells clock tree cells and $kept_cells untouchable cells left as they are"
+puts "vt: [llength $candidates] LVT cells to try, $clock_cells clock tree cells, $port_path_cells cells on the\
+  tile's port paths and $kept_cells untouchable cells left as they are"
 
 # Swap in order of most slack first, and undo each swap that takes a path through the cell under the margin
 # or breaks a limit. A pass tries every LVT cell again, until one swaps none.
@@ -222,20 +365,30 @@ for {set pass 1} {1} {incr pass} {
   }
 }
 
-# Time again on the fill that the swapped cells get, and undo the swaps that it takes under the margin.
-# Each undo changes the fill around it, so extract once more after any.
-for {set round 1} {$round <= 3} {incr round} {
+# Time again on the fill that the swapped cells get, and undo the swaps that it takes under the margin or
+# that leave a path under the floor. Each undo changes the fill around it, so extract once more after any.
+set changed 1
+for {set round 1} {$changed && $round <= 4} {incr round} {
   vt::extract
   set count [llength $swapped]
   set swapped [vt::undo_short $swapped]
+  set swapped [vt::undo_floor $swapped $floor]
+  set changed [expr {[llength $swapped] != $count}]
   puts "vt: timed again on the new fill, [expr {$count - [llength $swapped]}] swaps undone"
-  if {[llength $swapped] == $count} {
-    break
-  }
+}
+if {$changed} {
+  vt::extract
 }
 
 # Stop where the result breaks a limit
 if {![vt::holds_limits $floor]} {
+  set now [vt::figures]
+  dict for {key value} $now {
+    puts [format "vt: failed: %s %.3f against %.3f at the start" $key $value [dict get $floor $key]]
+  }
+  report_checks -path_delay max -scene slow -format end -group_path_count 5
+  report_checks -path_delay min -scene fast -format end -group_path_count 5
+  report_checks -path_delay min -scene slow -format end -group_path_count 5
   vt::summary failed
   error "vt: the swaps leave setup, hold, slew or load past its limit"
 }
