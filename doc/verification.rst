@@ -326,6 +326,12 @@ chain and the reset from X of the tile, of the block and of the RTL at
 ``TAPS`` 2, 3 and 4, all passing. ``make bench-taps`` was not run again for
 version 1.1, since neither the RTL nor the testbench changed.
 
+At commit 2d3f424, where ``req`` rises only while ``hresetn`` is high and the
+bench's master drops its write data when ``hresetn`` falls, every run passes
+at ``TAPS`` 2, 3 and 4 (``make -j3 -k bench-taps BENCH_DIR=build/bench_after``,
+36 runs). The figures of ``first`` and ``resets`` below are from that run;
+the workload's are the same as before.
+
 .. list-table::
    :header-rows: 1
 
@@ -344,12 +350,12 @@ version 1.1, since neither the RTL nor the testbench changed.
      - pass
      - pass
      - pass
-     - 27,995 output words and 9,822 bus cycles compared
+     - 28,020 output words and 9,829 bus cycles compared
    * - ``resets``
      - pass
      - pass
      - pass
-     - 179,924 output words and 53,566 bus cycles compared, 5,015 reads
+     - 179,570 output words and 53,491 bus cycles compared, 5,013 reads
        checked
    * - the nine other runs
      - pass
