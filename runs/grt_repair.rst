@@ -43,9 +43,20 @@ Its sizing is routed before a second hold repair, because detailed placement
 moves a few port buffers at that point and their new routes took 11.6 ps of
 hold from ``u_inport/middle_data[90]`` in the hold trial. The change is made
 of plain commands in ``flow/rxeq/post_grt.tcl``, and no option of the router
-is needed. It has been judged at global route only, so it is kept outside the
-flow as ``runs/grt_repair.patch`` against the layout scripts of commit
-615c343, until a trial has routed it.
+is needed. It was first judged at global route only and kept outside the
+flow as ``runs/grt_repair.patch`` (in the tree up to commit 8448048, against
+the layout scripts of commit 615c343). It is in the flow since the trial
+below, on the layout of the fabric-reset mend, carried it through routing.
+
+On that layout (commit 2792fce's RTL and tile, build ``rxeq-h-grt2``, four
+threads, every stage from the floorplan on), against the same layout without
+the change (``make LEVEL=rxeq final`` in the working build, stopped in the
+second repair round, whose route did not converge)::
+
+   without:  grt: wns -409.2 ps at SS   routed: wns -131.7 ps at SS   eco: round 1 ends with setup -30.7 ps at SS, hold 5.7 ps at FF, 7 pins over their slew limit
+   with:     grt: wns -105.6 ps at SS   routed: wns -88.1 ps at SS    eco: round 1 ends with setup -3.7 ps at SS, hold 6.8 ps at FF, 8 pins over their slew limit
+
+Global route's overflow was 11 tracks in both.
 
 Results
 -------
