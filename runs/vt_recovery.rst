@@ -35,8 +35,43 @@ In a first trial without the fill in place, the tile's final report read
 flavor from its neighbours, and the fill changes the couplings, hence the
 fill during extraction and the second extraction.
 
-Results
--------
+The tile's port paths
+---------------------
+
+On the tile the stage leaves as they are all cells on a path from an input
+port or to an output port, the registers that start or end those paths among
+them. The tile's port budgets are only a share of a path that runs on through
+the block: the soft values' ``set_output_delay -max 460`` leaves about 400 ps
+in the tile, and the same path timed flat at the block kept 1.1 ps in release
+1.1, where an RVT launching register would cost about 18 ps (SDFHx1 CLK to QN
+at SS: 53.1 / 52.0 ps in LVT, 70.9 / 71.8 ps in RVT). The stage finds those
+cells by a walk through the layout's nets from each port, which stops at
+registers; ``clk`` and ``scan_en``, which reach every register, start no
+walk. The top still judges its own cells, on paths that it times through the
+tiles' views. The first trial of the stage, described below, swapped tile port
+registers as well.
+
+After the second extraction the stage also undoes swaps on paths that fall
+under the floor, and on the clock nets of those paths' registers. Hold may
+fall by 0.05 ps at most: in the first run with the port paths left out, the
+tile's fast hold read 6.253 ps after the new fill against 6.254 ps before the
+swaps, on paths that no swap touched, and the stage stopped.
+
+The tile of commit 2792fce (``make LEVEL=rxeq_tile final`` in the working
+build, four threads; the same stage runs in ``make signoff``)::
+
+   vt: before: setup 18.5 ps at SS, 135.7 ps at FF, hold 14.8 ps at SS, 6.3 ps at FF, 0 slew and 0 load violations
+   vt: before: LVT 8743 (40.4%), RVT 12873 (59.6%), SLVT 0 of 21616 cells, leakage 95.10 uW at SS
+   vt: 7868 LVT cells to try, 141 clock tree cells, 734 cells on the tile's port paths and 0 untouchable cells left as they are
+   vt: after: setup 15.0 ps at SS, 135.7 ps at FF, hold 14.8 ps at SS, 6.3 ps at FF, 0 slew and 0 load violations
+   vt: after: LVT 3896 (18.0%), RVT 17720 (82.0%), SLVT 0 of 21616 cells, leakage 67.00 uW at SS
+   vt: 4847 cells swapped from LVT to RVT in 55 s
+
+Against the first trial below, the tile keeps 634 more LVT cells (18.0%
+against 15.1%) and 5.8 uW more leakage at SS (67.0 against 61.2 uW).
+
+Results of the first trial
+--------------------------
 
 Both levels were run on copies of the version 1.1 layouts in
 ``/var/cache/rxeq-rel6``, with commit 61fa0aa in a scratch build, the router at
