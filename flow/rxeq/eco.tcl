@@ -321,7 +321,15 @@ if {$round == 0} {
   # tighter than in mode func
   set_clock_uncertainty -setup 300 -from [get_clocks clk] -to [get_clocks hclk]
   set_clock_uncertainty -setup 300 -from [get_clocks hclk] -to [get_clocks clk]
-  repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -skip_cell_moves
+  # From the third round on, where setup is still short, the repair may also buffer. Sizing alone stops where
+  # the late cells are at their largest size: in a trial a gather of the tone slots stayed 1.0 ps short over
+  # the second to fourth rounds, its AO22x2 driving ten loads with 72 ps edges at SS.
+  set moves "vt_swap,sizeup,swap"
+  if {$round >= 3 && [worst_slack -max -scene slow] < 0} {
+    append moves ",buffer"
+    puts [format "eco: setup %.1f ps at SS, buffers allowed" [worst_slack -max -scene slow]]
+  }
+  repair_timing -setup -setup_margin 5 -sequence $moves -skip_last_gasp -skip_cell_moves
 
   # Repair hold 5 ps past the edge, which covers what is left between this timer and sign-off's on the inputs
   repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 2 {*}$steady
