@@ -23,6 +23,55 @@ source $::env(PRE_FINAL_REPORT_TCL)
 namespace eval eco {
   variable block [ord::get_db_block]
 
+  # Put a buffer in front of the clock pin of each register at an end that misses setup at SS, where every
+  # path that the register launches and every hold check into it keep room above the buffer's delay: the
+  # least setup slack from its outputs and the least hold slack at its other pins, scan pins among them,
+  # must both exceed room ps. A BUFx2 on a register's clock pin gave 15.7 ps on the tile at SS.
+  proc delay_late_clocks {cell room} {
+    variable block
+    set count 0
+    foreach end [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 20 \
+                   -endpoint_path_count 1 -slack_max 0] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $end endpoint]]]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set clock_pin ""
+      set launch 1e30
+      set hold 1e30
+      foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+        set name [get_property $pin lib_pin_name]
+        if {$name eq "CLK"} {
+          set clock_pin $pin
+        } elseif {[get_property $pin direction] eq "output"} {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack]} {
+            set launch [expr {min($launch, $slack)}]
+          }
+        } else {
+          set slack [get_property $pin slack_min]
+          if {[string is double -strict $slack]} {
+            set hold [expr {min($hold, $slack)}]
+          }
+        }
+      }
+      if {$clock_pin eq "" || $launch < $room || $hold < $room} {
+        puts [format "eco: %s left as it is: %.1f ps of setup after it, %.1f ps of hold into it" \
+          [$inst getName] $launch $hold]
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -buffer_name eco_clock_delay \
+        -net_name eco_clock_delay
+      [[$inst findITerm CLK] getNet] setSigType CLOCK
+      puts [format "eco: clock of %s delayed by %s, %.1f ps of setup after it, %.1f ps of hold into it" \
+        [$inst getName] $cell $launch $hold]
+      incr count
+    }
+    if {$count} {
+      puts [format "eco: setup %.1f ps at SS with %d clock pins delayed" [worst_slack -max -scene slow] $count]
+    }
+  }
+
   # Master, place and the net on each pin of every cell
   proc snapshot {} {
     variable block
@@ -321,18 +370,18 @@ if {$round == 0} {
   # tighter than in mode func
   set_clock_uncertainty -setup 300 -from [get_clocks clk] -to [get_clocks hclk]
   set_clock_uncertainty -setup 300 -from [get_clocks hclk] -to [get_clocks clk]
-  # From the third round on, where setup is still short, the repair may also buffer. Sizing alone stops where
-  # the late cells are at their largest size: in a trial a gather of the tone slots stayed 1.0 ps short over
-  # the second to fourth rounds, its AO22x2 driving ten loads with 72 ps edges at SS.
-  set moves "vt_swap,sizeup,swap"
-  if {$round >= 3 && [worst_slack -max -scene slow] < 0} {
-    append moves ",buffer"
-    puts [format "eco: setup %.1f ps at SS, buffers allowed" [worst_slack -max -scene slow]]
-  }
-  repair_timing -setup -setup_margin 5 -sequence $moves -skip_last_gasp -skip_cell_moves
+  repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -skip_cell_moves
 
   # Repair hold 5 ps past the edge, which covers what is left between this timer and sign-off's on the inputs
   repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 2 {*}$steady
+
+  # From the third round on, delay the clock of each register that setup still leaves short, where the
+  # paths that it launches and the hold of every path into it leave room. In a trial a tone slot's product
+  # register stayed 1.0 ps short over the second to fourth rounds: its data comes from a CTRL bit clocked
+  # 96 ps later, through cells already at their largest size, which sizing and buffering could not mend.
+  if {$round >= 3} {
+    eco::delay_late_clocks BUFx2_ASAP7_75t_L 25.0
+  }
 
   # Legalize only the new and changed cells, with every other cell locked where it stands
   set locked {}
