@@ -401,10 +401,38 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 18 tracks at global route, 5 after its repair
      -
      -
+   * - Top of the fabric-reset mend, setup then hold on the global routes, 2792fce (:doc:`grt_repair`)
+     - top, 4
+     - second repair round on the routed layout, stopped: its route did not converge
+     - -409.2 at global route, -131.7 after routing, -30.7 after the first round
+     - -2,680 after routing
+     - +5.6
+     - 11 tracks at global route
+     -
+     -
+   * - Top of the fabric-reset mend, hold repaired first on the global routes (:doc:`grt_repair`)
+     - top, 4
+     - GDS, no sign-off run
+     - -105.6 at global route, -88.1 after routing, -3.7, -1.0, -1.0 and -1.0 after the four rounds
+     - -1.0
+     - +8.4
+     - 11 tracks at global route
+     -
+     -
+   * - Clean make signoff of bfe8b80, not released (:doc:`release`)
+     - both, 4
+     - GDS; tile SIGNOFF PASS with the release bars; top SIGNOFF FAIL on its record only; flat timing -4.8 ps at SS (listed)
+     - +5.7
+     - 0
+     - +8.4
+     - 11 tracks at global route
+     - 0
+     - 62,328 die
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
-``rxeq_route.png`` and ``rxeq_tile_route.png`` the final layouts.
+``rxeq_route.png`` and ``rxeq_tile_route.png`` the final layouts of the clean
+run of bfe8b80.
 
 .. toctree::
 

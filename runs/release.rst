@@ -1,6 +1,168 @@
 Releases
 ========
 
+Clean sign-off run of commit bfe8b80 (not released)
+---------------------------------------------------
+
+Commit bfe8b80 holds the fabric-side mend (``req`` rises only while
+``hresetn`` is high), the threshold-voltage stage that leaves the tile's port
+paths as they are, the hold-first repair on the top's global routes, and a
+clock delay for registers that the routed repair rounds leave short. It was
+built and judged from a clean clone with an empty build folder and four
+threads, in the background. The clone was made at f140df8 and fast-forwarded
+to bfe8b80 at 06:22, while the tile's sign-off ran and before any stage of the
+top; the two commits differ only in ``flow/rxeq/eco.tcl``, which only the
+top's repair stage reads (the other stages' stamps leave it out)::
+
+   make signoff                                   # 06:06 to 08:22, exit status 2: the top's sign-off failed its record check
+   signoff run signoff/rxeq_tile.toml --release   # 06:40 to 07:04, while the top was laid out
+   make handoff; make LEVEL=rxeq checks scan-shift reset-x-top reset-x
+                                                  # 08:22 to 08:30, the steps that make signoff left after the top's sign-off
+   signoff run signoff/rxeq.toml --record         # from 08:33, the top's figures written to runs/signoff.csv
+
+``make signoff`` stopped after the top's sign-off, which failed only its
+``record`` check: the recorded cell area (6,604.3 um2) and wire length
+(882,690 um) were those of version 1.1's layout, and this layout has
+6,465.9 um2 and 829,704 um. The hand-off, the top's checks, its scan shift and
+the resets from X were then run by hand with the same commands.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off command
+     - Release bars
+     - Project's checks
+     - Scan shift, reset from X
+   * - ``rxeq_tile``
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS
+     - 7 passed, 0 failed (the latency is checked with the top)
+     - SCAN PASS, RESET PASS
+   * - ``rxeq``
+     - SIGNOFF FAIL in ``make signoff``: 29 passed, ``record`` failed as
+       above; the run with ``--record`` is below
+     - not run
+     - 6 passed, 2 failed: the flat timing and the global-route overflow;
+       the hand-off's GDS check failed on one doubled shape
+     - SCAN PASS (8 chains), RESET PASS on the block, and on the RTL at TAPS
+       2, 3 and 4
+
+The block is therefore **not signed off** at this commit. The misses, each in
+``signoff/pending``:
+
+* Flat timing at SS in mode func: -4.8 ps on
+  ``u_tone/u_cordic/a_stage[1][15]`` (-4.2 and -1.5 ps on two more CORDIC
+  ends). Sign-off's timer gives the block +5.7 ps and the flow's final timing
+  +4.9 ps. These are top-level paths, launched from a CORDIC register that
+  the top's threshold-voltage stage made RVT, with RVT cells after it, while
+  the stage's own timing kept 15 ps through them. Timed flat, with the tiles
+  as netlists and their parasitics, the launching clock arrives at 559.2 ps
+  and the capturing one at 476.5 ps. The top's stage times the tiles by their
+  views, so its judgment is not that of the flat timing either; the tile's
+  stage, which now leaves its port paths alone, is not involved. Every other
+  flat figure passes: setup in mode shift +13.2 / +256.5 / +391.7 ps at SS /
+  TT / FF, setup in mode func +109.3 / +203.2 ps at TT / FF, hold +24.0 /
+  +15.3 / +8.4 ps at SS / TT / FF in both modes.
+* Global-route overflow: 11 tracks (17 in version 1.1).
+* Hand-off GDS: one shape held twice on M3 in the block's own cell; sign-off's
+  DRC and LVS pass on the same GDS.
+
+Figures
+~~~~~~~
+
+From the make signoff run's sign-off reports and project checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Setup slack at SS, sign-off
+     - +18.4 ps
+     - +5.7 ps
+   * - Hold slack, SS / FF, sign-off
+     - +13.2 / +5.6 ps
+     - +24.0 / +8.4 ps
+   * - Flat timing, setup / hold, both modes, SS, TT and FF
+     - +18.3 / +5.7 ps
+     - -4.8 (func, SS; listed) / +8.4 ps
+   * - Clock insertion at SS / TT / FF
+     - 186.7 / 137.3 / 111.6 ps (limit 350)
+     - 589.8 / 446.0 / 370.7 ps (limit 595)
+   * - Clock skew at SS / TT / FF
+     - 11.9 / 8.3 / 9.8 ps (limit 80)
+     - 81.0 / 57.0 / 50.4 ps (limit 100)
+   * - Port skew at SS / TT / FF
+     -
+     - 33.2 / 26.5 / 23.9 ps (limit 44.4)
+   * - Static IR drop
+     - 0.411% (limit 0.6)
+     - 1.2654% VDD, 1.2663% VSS (limit 1.4)
+   * - Power on the workload, TT
+     - 11.39 mW, leakage 0.0074 mW
+     - 165.02 mW, leakage 0.665 mW (the SRAMs 127.2 mW of the total)
+   * - Threshold-voltage stage, LVT share and leakage at SS (the stage's
+       figures, before and after)
+     - 40.4% to 18.0%, 95.10 to 67.00 uW; 734 port-path cells kept
+     - 45.4% to 19.3%, 998 to 897 uW (the SRAMs included)
+   * - Liberty views against the layout, worst over SS, TT and FF
+     - 0.5 ps
+     - 3.2 ps
+   * - Hand-off constraints against the flow's timing, worst group
+     - 0.42 ps
+     - 0.88 ps; the soft values' setup under the hand-off's numbers
+       is -20.2 ps at SS (the flow credits 36.5 ps of clock path)
+   * - SLVT share
+     - 0%
+     - 0%
+   * - Latency, delay read to soft port
+     -
+     - 13 cycles (limit 15)
+   * - Global-route overflow
+     - 0
+     - 11 tracks (listed)
+
+The top's routed repair rounds ended at -3.7, -1.0, +5.0 and +4.9 ps of setup
+at SS; the third delayed the clock of ``u_tone/u_slots/product_re[7][12]`` by a
+BUFx2, with 364.8 ps of setup after it and 31.9 ps of hold into it. Global
+route ended at -105.6 ps with hold repaired first (``runs/grt_repair.rst``).
+
+Excerpt
+~~~~~~~
+
+The top's sign-off in ``make signoff``::
+
+   PASS  slack        42 of 42 items passed, 336 s
+   PASS  clocks       16 of 16 items passed, 624 s
+   PASS  ir           2 of 2 items passed, 891 s
+   PASS  gatesim      24 of 24 items passed, 1069 s
+   FAIL  record       14 of 16 items passed, 0 s
+           fail cell_area_um2: 6465.9, recorded as 6604.3 (within 132)
+           fail wire_length_um: 8.297e+05, recorded as 8.8269e+05 (within 1.77e+04)
+   SIGNOFF FAIL rxeq (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's, and its release bars::
+
+   SIGNOFF PASS rxeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The project's checks of the top::
+
+   FAIL  rxeq/flat_timing/setup/func/SS  -4.8 ps (limit 0 ps)
+   ok    rxeq/flat_timing/setup/shift/SS  13.2 ps (limit 0 ps)
+   ok    rxeq/flat_timing/hold/func/FF  8.4 ps (limit 0 ps)
+   ok    rxeq/clock_tree/insertion/func/SS  589.8 ps (limit 595 ps)
+   FAIL  rxeq/route/overflow  11 tracks at global route, 11 tracks in 11 gcells in congestion_post_repair.rpt (limit 0)
+   ok    rxeq/handoff_sdc/func/SS/soft/setup  hand-off -20.16 ps, flow -20.42 ps, difference +0.26 ps
+   checks: 6 passed, 2 failed
+   FAIL  rxeq/gds/doubled  1 shapes doubled in rxeq 30/0 (limit none)
+
+
 Version 1.1
 -----------
 

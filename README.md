@@ -9,14 +9,17 @@ two levels: the hardened tile `rxeq_tile`, placed eight times in slot order, and
 the top `rxeq`, which holds the tone path, the delay-match buffer, the update
 engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
-![Routed top: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
+![Routed top of the clean run of commit bfe8b80: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
 
 **Status: version 1.1 (commit 8d33a86) is signed off. Both levels pass the
 sign-off command (SIGNOFF PASS) and its release bars, and every check of the
 project's but two, which are listed: the top's global route leaves 17 tracks
 of overflow against none, and the hand-off's constraints timed in OpenSTA
 differ from the flow's own timing by 4.8 ps on the AHB-Lite inputs at SS,
-against 2 ps. Figures from the release run of 1.1 (`runs/release.rst`).**
+against 2 ps. Figures from the release run of 1.1 (`runs/release.rst`).
+Version 1.1 carries a fault that main mends but has not yet signed off: a
+write cut by a fabric reset in its data phase can land with data that no
+master wrote (below).**
 Both levels are routed and streamed to GDS at full size (`TAPS` = 4). The tile
 (28 checks) and the top (30 checks: setup, hold, port skew, slew, static IR
 drop, DRC, LVS, equivalence, gate-level runs, coverage and mutants among
@@ -32,15 +35,32 @@ tile's pin; the drop on VSS keeps 0.12 points of the top's 1.4%. With the
 port budgets given as numbers, as the hand-off's constraints give them, the
 soft values miss their 400 ps budget by 21.9 ps at SS.
 
-Work after version 1.1 on main is not signed off: a stage that chooses each
-cell's threshold voltage by its slack (`runs/vt_recovery.rst`), and the
-records and trials of the clock insertion, the soft-value outputs, the cells
-by kind and the hold buffers (`runs/clock_insertion.rst`,
-`runs/soft_outputs.rst`, `runs/cell_kinds.rst`, `runs/hold_buffers.rst`).
-In each of the three top trials the global route's setup repair was taken
-back because ends that missed hold before it still missed after it. Repairing
-hold first kept the repair on all three trial trees at global route
-(`runs/grt_repair.rst`, kept as a patch until a trial has routed it).
+**Main after version 1.1 is not signed off.** Commit bfe8b80 mends the
+fabric side so that `req` rises only while `hresetn` is high (a write cut by a
+fabric reset no longer lands with data that no master wrote; the bench's
+master now drops its write data in reset, and every run passes at `TAPS` 2, 3
+and 4), adds the threshold-voltage stage with the tile's port paths left as
+they are, repairs hold before setup on the top's global routes, and delays the
+clock of a register that the routed repair rounds leave short. Its clean
+`make signoff` (`runs/release.rst`): the tile passes the sign-off command
+(SIGNOFF PASS) with its release bars and every check of the project's; the
+top passes every check of the sign-off command but its record of figures,
+which still held version 1.1's cell area and wire length (the figures are
+recorded again from the same layout), and every project check but two, which
+are listed in `signoff/pending`: the flat timing misses by 4.8 ps at SS on
+top-level CORDIC paths whose cells the top's threshold-voltage stage made RVT
+by its own timing, and global route leaves 11 tracks of overflow. The
+hand-off's GDS check also fails on one shape held twice on M3. Figures of
+that run: top setup +5.7 ps at SS, hold +8.4 ps at FF, insertion 589.8 ps at
+SS, port skew 33.2 ps, IR 1.27%; tile LVT share 18.0% and leakage at SS
+67.0 uW (95.1 before the stage); the soft values under the hand-off's numbers
+miss their 400 ps budget by 20.2 ps at SS.
+
+Trial patches kept outside the flow apply to the layout scripts of the commits
+that their records name: `runs/clock_rules.patch` and
+`runs/hold_margin_cts.patch` to 615c343, `runs/soft_buffers.patch` to ca5c2aa,
+`runs/tile_grid.patch` to 7ca4b06. The hold-first repair of
+`runs/grt_repair.patch` is in the flow since 2f141f2.
 
 ## Targets and results
 
