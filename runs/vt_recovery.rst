@@ -70,6 +70,22 @@ build, four threads; the same stage runs in ``make signoff``)::
 Against the first trial below, the tile keeps 634 more LVT cells (18.0%
 against 15.1%) and 5.8 uW more leakage at SS (67.0 against 61.2 uW).
 
+The top in the clean run of bfe8b80
+-----------------------------------
+
+On the top, the stage swapped 12,269 cells (LVT 45.4% to 19.3%, leakage at
+SS 998 to 897 uW with the SRAMs) and kept setup at +4.9 ps in its own timing,
+which times the tiles by their views. The project's flat timing of that
+layout, with the tiles as netlists and their parasitics, then missed by
+4.8 ps at SS in mode func on ``u_tone/u_cordic/a_stage[1][15]`` (-4.2 and
+-1.5 ps on two more CORDIC ends). These paths lie in the top alone, from a
+CORDIC register that the stage made RVT, through cells of both flavors; the
+flat timing puts their launching clock at 559.2 ps and the capturing one at
+476.5 ps, so the 15 ps that the stage kept through them in its own timing do
+not hold flat. Sign-off's timer gives the block +5.7 ps. So the stage's
+margin at the top does not cover what its timing leaves out; this is listed
+in ``signoff/pending`` and no attempt at it has been made yet.
+
 Results of the first trial
 --------------------------
 
