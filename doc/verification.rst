@@ -330,7 +330,13 @@ At commit 2d3f424, where ``req`` rises only while ``hresetn`` is high and the
 bench's master drops its write data when ``hresetn`` falls, every run passes
 at ``TAPS`` 2, 3 and 4 (``make -j3 -k bench-taps BENCH_DIR=build/bench_after``,
 36 runs). The figures of ``first`` and ``resets`` below are from that run;
-the workload's are the same as before.
+the workload's are the same as before. In the clean ``make signoff`` of
+commit bfe8b80 (``runs/release.rst``), whose RTL and testbench are those of
+2d3f424, sign-off's bench (15 items on the tile, 16 on the block), gate-level
+runs (24 items each), coverage (100% of lines and branches) and mutants (tile
+29 of 30 and 18 of 20 caught, block 30 of 30 and 20 of 20), the scan shift
+through every chain and the reset from X of the tile, of the block and of the
+RTL at ``TAPS`` 2, 3 and 4 all pass.
 
 .. list-table::
    :header-rows: 1
