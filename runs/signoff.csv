@@ -1,18 +1,18 @@
 name,figure,value
 rxeq,bench_symbols_per_cycle,8
-rxeq,cell_area_um2,6604.29
+rxeq,cell_area_um2,6465.91
 rxeq,core_area_um2,61599.9
 rxeq,die_area_um2,62327.6
 rxeq,excepted_endpoints,5416
 rxeq,exceptions,16
-rxeq,hold_slack_ns,0.006201
+rxeq,hold_slack_ns,0.008429
 rxeq,max_delays_ns,0.888889
 rxeq,period_ns,0.888889
-rxeq,power_mw,168.32
-rxeq,setup_slack_ns,0.005009
-rxeq,synth_cells,33487
+rxeq,power_mw,165.017
+rxeq,setup_slack_ns,0.005702
+rxeq,synth_cells,34097
 rxeq,timed_endpoints,26210
-rxeq,wire_length_um,882690
+rxeq,wire_length_um,829704
 rxeq_tile,bench_symbols_per_cycle,8
 rxeq_tile,cell_area_um2,3272.15
 rxeq_tile,core_area_um2,5571.08

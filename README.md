@@ -45,8 +45,9 @@ clock of a register that the routed repair rounds leave short. Its clean
 `make signoff` (`runs/release.rst`): the tile passes the sign-off command
 (SIGNOFF PASS) with its release bars and every check of the project's; the
 top passes every check of the sign-off command but its record of figures,
-which still held version 1.1's cell area and wire length (the figures are
-recorded again from the same layout), and every project check but two, which
+which still held version 1.1's cell area and wire length; recorded again from
+the same layout, it passes (SIGNOFF PASS, 29 checks). It passes every project
+check but two, which
 are listed in `signoff/pending`: the flat timing misses by 4.8 ps at SS on
 top-level CORDIC paths whose cells the top's threshold-voltage stage made RVT
 by its own timing, and global route leaves 11 tracks of overflow. The
