@@ -267,8 +267,9 @@ foreach key {hold_slow hold_fast} {
 # On the tile, leave every cell on a path from or to a port as it is as well: those paths run on through the
 # block, and the tile's port budgets bound them only as a share of the whole path, so its slack here is not
 # the path's. That takes the whole cone of each port, the registers at its ends among them, but not the
-# clock and the scan enable, which reach every register. The top judges its own cells on the whole path,
-# since it times the tiles by their views.
+# clock and the scan enable, which reach every register. The top judges its own cells by its own timing,
+# which times the tiles by their views; that is not the flat timing: on the layout of bfe8b80 the flat
+# timing missed by 4.8 ps at SS on top-level CORDIC paths that this stage had swapped (signoff/pending).
 set port_cells [dict create]
 if {!$top} {
   set port_cells [vt::port_cones {clk scan_en}]
