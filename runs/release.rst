@@ -19,6 +19,7 @@ top's repair stage reads (the other stages' stamps leave it out)::
    make handoff; make LEVEL=rxeq checks scan-shift reset-x-top reset-x
                                                   # 08:22 to 08:30, the steps that make signoff left after the top's sign-off
    signoff run signoff/rxeq.toml --record         # 08:33 to 09:07, the top's figures written to runs/signoff.csv
+   signoff run signoff/rxeq.toml --release        # 09:08 to 09:42, with that record
 
 ``make signoff`` stopped after the top's sign-off, which failed only its
 ``record`` check: the recorded cell area (6,604.3 um2) and wire length
@@ -46,13 +47,15 @@ Verdicts
      - SIGNOFF FAIL in ``make signoff``: 29 passed, ``record`` failed as
        above. SIGNOFF PASS in the run with ``--record`` on the same layout:
        29 passed, the record written rather than compared
-     - not run
+     - SIGNOFF PASS, 30 checks passed, the record compared
      - 6 passed, 2 failed: the flat timing and the global-route overflow;
        the hand-off's GDS check failed on one doubled shape
      - SCAN PASS (8 chains), RESET PASS on the block, and on the RTL at TAPS
        2, 3 and 4
 
-The block is therefore **not signed off** at this commit. The misses, each in
+Both levels thus pass the sign-off command and its release bars on this
+layout, but the block is **not signed off** at this commit, since project
+checks fail. The misses, each in
 ``signoff/pending``:
 
 * Flat timing at SS in mode func: -4.8 ps on
@@ -151,6 +154,10 @@ The top's run with ``--record``::
 
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS rxeq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its release bars on the same layout, with that record::
+
+   SIGNOFF PASS rxeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The tile's, and its release bars::
 

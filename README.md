@@ -46,7 +46,8 @@ clock of a register that the routed repair rounds leave short. Its clean
 (SIGNOFF PASS) with its release bars and every check of the project's; the
 top passes every check of the sign-off command but its record of figures,
 which still held version 1.1's cell area and wire length; recorded again from
-the same layout, it passes (SIGNOFF PASS, 29 checks). It passes every project
+the same layout, it passes (SIGNOFF PASS, 29 checks), and so do its release
+bars (SIGNOFF PASS, 30 checks). It passes every project
 check but two, which
 are listed in `signoff/pending`: the flat timing misses by 4.8 ps at SS on
 top-level CORDIC paths whose cells the top's threshold-voltage stage made RVT
