@@ -15,6 +15,19 @@ namespace eval vt {
   variable block [ord::get_db_block]
   variable margin 15.0
 
+  # Setup is judged in mode func, with scan_en held at 0 as sign-off and the flat timing hold it there: the
+  # layout's constraints leave scan_en free, and the timer then leaves out the delay of adder inputs that
+  # switch together, which it adds under the case analysis (a CORDIC path of bfe8b80 read 23.5 ps later
+  # in mode func). Mode shift's clock of 10 ns leaves its setup out of reach of any swap. Hold is judged in
+  # both: with scan_en free the shift paths into the scan inputs count too.
+  proc mode {name} {
+    if {$name eq "func"} {
+      set_case_analysis 0 [get_ports scan_en]
+    } else {
+      unset_case_analysis [get_ports scan_en]
+    }
+  }
+
   # Time the layout on its extracted wires as the level's final report does, with the rows filled for the
   # extraction alone. The fill stage chooses each filler's threshold voltage from its neighbours, and the
   # couplings change with it: the tile's worst path read 0.5 ps less once filled. The top extracts in a
@@ -185,9 +198,9 @@ namespace eval vt {
     return $cells
   }
 
-  # Where setup or hold has fallen under the floor, undo the swaps on the failing paths and on the clock nets
-  # of their registers, since a swapped register's clock pin moves its neighbours' clock arrival. Return the
-  # cells still swapped.
+  # Where setup or hold has fallen under the floor, undo the swaps on the failing paths, on the nets of their
+  # cells and on the clock nets of their registers: a swapped cell's input pin loads the path's net beside it,
+  # and a swapped register's clock pin moves its neighbours' clock arrival. Return the cells still swapped.
   proc undo_floor {swapped floor} {
     variable block
     set suspects [dict create]
@@ -204,9 +217,10 @@ namespace eval vt {
             continue
           }
           dict set suspects [$inst getName] 1
+          set on_path [$inst findITerm [get_property [get_property $point pin] lib_pin_name]]
           foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            if {$net ne "NULL" && ($iterm eq $on_path || ([$iterm isInputSignal] && [$net getSigType] eq "CLOCK"))} {
               foreach load [$net getITerms] {
                 dict set suspects [[$load getInst] getName] 1
               }
@@ -226,7 +240,7 @@ namespace eval vt {
       }
     }
     if {$undone} {
-      puts "vt: undid $undone swaps on paths under the floor and on their registers' clock nets"
+      puts "vt: undid $undone swaps on paths under the floor, on their nets and on their registers' clock nets"
     }
     return $left
   }
@@ -247,19 +261,23 @@ namespace eval vt {
   }
 }
 
+# Keep setup in mode func at the margin or at its present value where it is less, and hold, slew and load
+# where they are, in each mode. Hold may move by 0.05 ps at most: the new fill's couplings move it by a few
+# thousandths of a picosecond on paths that no swap touches (the tile's fast hold from 6.254 to 6.253 ps).
+proc vt::floor_of {start setup} {
+  set floor $start
+  foreach key {setup_slow setup_fast} {
+    dict set floor $key [expr {$setup ? min([dict get $start $key], $vt::margin) : -1e30}]
+  }
+  foreach key {hold_slow hold_fast} {
+    dict set floor $key [expr {[dict get $start $key] - 0.05}]
+  }
+  return $floor
+}
 vt::extract
-set start [vt::summary before]
-
-# Keep setup at the margin or at its present value where it is less, and hold, slew and load where they are.
-# Hold may move by 0.05 ps at most: the new fill's couplings move it by a few thousandths of a picosecond on
-# paths that no swap touches (the tile's fast hold from 6.254 to 6.253 ps).
-set floor $start
-foreach key {setup_slow setup_fast} {
-  dict set floor $key [expr {min([dict get $start $key], $vt::margin)}]
-}
-foreach key {hold_slow hold_fast} {
-  dict set floor $key [expr {[dict get $start $key] - 0.05}]
-}
+set floor(free) [vt::floor_of [vt::summary "before, scan_en free"] 0]
+vt::mode func
+set floor(func) [vt::floor_of [vt::summary "before, mode func"] 1]
 
 # Collect the LVT cells with an RVT twin, apart from those that the flow marked as not to be touched. Leave
 # the clock tree's buffers, gates and delay cells alone: the top's insertion keeps 0.1 ps to its limit and
@@ -268,8 +286,7 @@ foreach key {hold_slow hold_fast} {
 # block, and the tile's port budgets bound them only as a share of the whole path, so its slack here is not
 # the path's. That takes the whole cone of each port, the registers at its ends among them, but not the
 # clock and the scan enable, which reach every register. The top judges its own cells by its own timing,
-# which times the tiles by their views; that is not the flat timing: on the layout of bfe8b80 the flat
-# timing missed by 4.8 ps at SS on top-level CORDIC paths that this stage had swapped (signoff/pending).
+# which times the tiles by their views.
 set port_cells [dict create]
 if {!$top} {
   set port_cells [vt::port_cones {clk scan_en}]
@@ -339,7 +356,7 @@ for {set pass 1} {1} {incr pass} {
     set master [[$inst getMaster] getName]
     replace_cell $inst [regsub {_L$} $master {_R}]
     set slack [vt::worst_through $inst]
-    if {($slack ne "" && $slack < $vt::margin) || ![vt::holds_limits $floor]} {
+    if {($slack ne "" && $slack < $vt::margin) || ![vt::holds_limits $floor(func)]} {
       replace_cell $inst $master
     } else {
       lappend swapped $inst
@@ -366,14 +383,19 @@ for {set pass 1} {1} {incr pass} {
   }
 }
 
-# Time again on the fill that the swapped cells get, and undo the swaps that it takes under the margin or
-# that leave a path under the floor. Each undo changes the fill around it, so extract once more after any.
+# Time again on the fill that the swapped cells get, and undo the swaps that it takes under the margin in mode
+# func or that leave a path under the floor in either mode. Each undo changes the fill around it, so extract
+# once more after any.
 set changed 1
 for {set round 1} {$changed && $round <= 4} {incr round} {
   vt::extract
   set count [llength $swapped]
+  vt::mode func
   set swapped [vt::undo_short $swapped]
-  set swapped [vt::undo_floor $swapped $floor]
+  foreach mode {func free} {
+    vt::mode $mode
+    set swapped [vt::undo_floor $swapped $floor($mode)]
+  }
   set changed [expr {[llength $swapped] != $count}]
   puts "vt: timed again on the new fill, [expr {$count - [llength $swapped]}] swaps undone"
 }
@@ -381,19 +403,23 @@ if {$changed} {
   vt::extract
 }
 
-# Stop where the result breaks a limit
-if {![vt::holds_limits $floor]} {
-  set now [vt::figures]
-  dict for {key value} $now {
-    puts [format "vt: failed: %s %.3f against %.3f at the start" $key $value [dict get $floor $key]]
+# Stop where the result breaks a limit in either mode
+foreach mode {func free} {
+  vt::mode $mode
+  if {![vt::holds_limits $floor($mode)]} {
+    set now [vt::figures]
+    dict for {key value} $now {
+      puts [format "vt: failed with scan_en %s: %s %.3f against %.3f at the start" \
+        [dict get {func "at 0" free free} $mode] $key $value [dict get $floor($mode) $key]]
+    }
+    report_checks -path_delay max -scene slow -format end -group_path_count 5
+    report_checks -path_delay min -scene fast -format end -group_path_count 5
+    report_checks -path_delay min -scene slow -format end -group_path_count 5
+    vt::summary failed
+    error "vt: the swaps leave setup, hold, slew or load past its limit"
   }
-  report_checks -path_delay max -scene slow -format end -group_path_count 5
-  report_checks -path_delay min -scene fast -format end -group_path_count 5
-  report_checks -path_delay min -scene slow -format end -group_path_count 5
-  vt::summary failed
-  error "vt: the swaps leave setup, hold, slew or load past its limit"
+  vt::summary [dict get {func "after, mode func" free "after, scan_en free"} $mode]
 }
-vt::summary after
 puts "vt: [llength $swapped] cells swapped from LVT to RVT in [expr {[clock seconds] - $started}] s"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
