@@ -94,15 +94,17 @@ $(BUILD)/fill.def: $(BUILD)/fill.sha
 
 fill: $(BUILD)/fill.def
 
-# Final layout: extraction, timing at both corners and the GDS, with the hardened blocks' GDS merged
+# Final layout: extraction, timing at both corners and the GDS, with the hardened blocks' GDS merged. The GDS
+# is streamed from the DEF once any routing statement that the router wrote twice in a net is dropped.
 $(BUILD)/final.sha: FORCE $(BUILD)/fill.def $(BLOCK_GDS)
-	$(call stamp,$(BUILD)/fill.def $(LAYOUT) $(BLOCK_GDS))
+	$(call stamp,$(BUILD)/fill.def $(LAYOUT) $(BLOCK_GDS) scripts/def_single_shapes.py)
 
 $(BUILD)/final/$(LEVEL).def: $(BUILD)/final.sha
 	@echo "final: $(LEVEL)"
 	@mkdir -p $(dir $@)
 	@$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(BUILD)/logs/final.log 2>&1 || { tail -30 $(BUILD)/logs/final.log; exit 1; }
 	@grep -hE "^final:" $(ORFS_LOGS)/6_report.log || true
+	@python3 scripts/def_single_shapes.py $(ORFS_RESULTS)/6_final.def | sed 's/^single_shapes: /final: /'; test $${PIPESTATUS[0]} -eq 0
 	@$(ORFS) do-gds > $(BUILD)/logs/gds.log 2>&1 || { tail -30 $(BUILD)/logs/gds.log; exit 1; }
 	@cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/$(LEVEL).gds
 	@cp $(ORFS_RESULTS)/6_final.def $@
