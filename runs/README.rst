@@ -428,11 +428,21 @@ Slacks are at SS (hold at FF) with 5% OCV and the clock uncertainty.
      - 11 tracks at global route
      - 0
      - 62,328 die
+   * - Clean make signoff of 9029b52, not released (:doc:`release`)
+     - both, 4
+     - GDS; SIGNOFF PASS at both levels with the release bars; flat timing +3.8 ps at SS; overflow listed
+     - +5.5
+     - 0
+     - +8.4
+     - 11 tracks at global route
+     - 0
+     - 62,328 die
 
-``signoff.csv`` holds the figures that the sign-off command recorded.
+``signoff.csv`` holds the figures that the sign-off command recorded: the
+top's in the clean run of bfe8b80, the tile's in version 1.1's release run.
 ``rxeq_place.png`` and ``rxeq_tile_place.png`` show the placements, and
 ``rxeq_route.png`` and ``rxeq_tile_route.png`` the final layouts of the clean
-run of bfe8b80.
+run of 9029b52.
 
 .. toctree::
 

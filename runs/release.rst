@@ -1,6 +1,143 @@
 Releases
 ========
 
+Clean sign-off run of commit 9029b52 (not released)
+---------------------------------------------------
+
+Commit 9029b52 adds two mends to bfe8b80's: the threshold-voltage stage
+judges setup in mode func, with ``scan_en`` held at 0 as sign-off and the
+flat timing hold it (commit a173a35, ``runs/vt_recovery.rst``, section "Setup
+in mode func"), and the final stage drops a routing statement that the router
+wrote twice in one net before the GDS is streamed from the DEF (commit
+9029b52). It was built and judged from a clean clone of 9029b52 with an
+empty build folder and four threads, in the background::
+
+   make signoff                                   # 10:21 to 12:58, exit status 2 on the listed overflow
+   signoff run signoff/rxeq_tile.toml --release   # 10:53 to 11:15, while the top was laid out
+   make handoff                                   # 12:58 to 13:02, exit status 0, 38 files
+   signoff run signoff/rxeq.toml --release        # 13:02 to 13:39, with the record of bfe8b80
+
+The tile's final DEF is bfe8b80's byte for byte (MD5
+8d426044b6bbe1ab1576fca30e19bc49): its threshold-voltage stage swaps the same
+4,847 cells under the new rule. The top's repair stage wrote the same
+database as bfe8b80's (``eco.def`` equal), with the same rounds (-3.7, -1.0,
++5.0 and +4.9 ps of setup at SS). Its threshold-voltage stage then swapped
+12,255 cells against 12,269, with setup in mode func at +3.6 ps before and
++3.8 ps after, and the final stage dropped the one M3 patch of ``net65264``
+that the route of the repair stage's round 0 had written twice. The top's final DEF
+has MD5 3b9711ad77f8f657e0de07cda0f7fa50. The sign-off command compared its
+record (``runs/signoff.csv``, written in the clean run of bfe8b80) and passed
+it.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off command
+     - Release bars
+     - Project's checks
+     - Scan shift, reset from X
+   * - ``rxeq_tile``
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS
+     - 7 passed, 0 failed (the latency is checked with the top)
+     - SCAN PASS, RESET PASS
+   * - ``rxeq``
+     - SIGNOFF PASS, 30 checks passed, the record compared
+     - SIGNOFF PASS, 30 checks passed, the record compared
+     - 7 passed, 1 failed: the global-route overflow (listed); the
+       hand-off's GDS check passes (0 shapes doubled)
+     - SCAN PASS (8 chains), RESET PASS on the block, and on the RTL at TAPS
+       2, 3 and 4
+
+The only miss is the one in ``signoff/pending``: global route leaves 11
+tracks of overflow at the top (17 in version 1.1). ``make signoff`` ends with
+exit status 2 on it.
+
+Figures
+~~~~~~~
+
+From the make signoff run's sign-off reports and project checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Setup slack at SS, sign-off
+     - +18.4 ps
+     - +5.5 ps
+   * - Hold slack, SS / FF, sign-off
+     - +13.2 / +5.6 ps
+     - +24.0 / +8.4 ps
+   * - Flat timing, setup / hold, both modes, SS, TT and FF
+     - +18.3 / +5.7 ps
+     - +3.8 ps (func, SS, on ``u_tone/u_cordic/a_stage[1][15]``) / +8.4 ps
+   * - Clock insertion at SS / TT / FF
+     - 186.7 / 137.3 / 111.6 ps (limit 350)
+     - 589.8 / 446.0 / 370.7 ps (limit 595)
+   * - Clock skew at SS / TT / FF
+     - 11.9 / 8.3 / 9.8 ps (limit 80)
+     - 81.0 / 57.0 / 50.4 ps (limit 100)
+   * - Port skew at SS / TT / FF
+     -
+     - 33.2 / 26.5 / 23.9 ps (limit 44.4)
+   * - Slew, data pins, worst at SS
+     -
+     - 317.7 ps at ``u_inport/load_slew58018/A`` (limit 320)
+   * - Static IR drop
+     - 0.411% (limit 0.6)
+     - 1.2654% VDD, 1.2663% VSS (limit 1.4)
+   * - Power on the workload, TT
+     - 11.39 mW, leakage 0.0074 mW
+     - 165.02 mW, leakage 0.665 mW (the SRAMs 127.2 mW of the total)
+   * - Threshold-voltage stage, LVT share and leakage at SS (the stage's
+       figures, before and after)
+     - 40.4% to 18.0%, 95.10 to 67.00 uW; 734 port-path cells kept
+     - 45.4% to 19.3%, 998 to 898 uW (the SRAMs included)
+   * - Liberty views against the layout, worst over SS, TT and FF
+     - 0.5 ps
+     - 3.2 ps
+   * - Hand-off constraints against the flow's timing, worst group
+     - 0.42 ps
+     - 0.88 ps; the soft values' setup under the hand-off's numbers
+       is -20.2 ps at SS (the flow credits 36.5 ps of clock path)
+   * - SLVT share
+     - 0%
+     - 0%
+   * - Latency, delay read to soft port
+     -
+     - 13 cycles (limit 15)
+   * - Global-route overflow
+     - 0
+     - 11 tracks (listed)
+
+Excerpt
+~~~~~~~
+
+The sign-off command in ``make signoff``, and the release bars::
+
+   SIGNOFF PASS rxeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rxeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rxeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks of the top and the hand-off's GDS check::
+
+   ok    rxeq/flat_timing/setup/func/SS  3.8 ps (limit 0 ps)
+   ok    rxeq/flat_timing/setup/shift/SS  13.2 ps (limit 0 ps)
+   ok    rxeq/flat_timing/hold/func/FF  8.4 ps (limit 0 ps)
+   ok    rxeq/clock_tree/insertion/func/SS  589.8 ps (limit 595 ps)
+   FAIL  rxeq/route/overflow  11 tracks at global route, 11 tracks in 11 gcells in congestion_post_repair.rpt (limit 0)
+   checks: 7 passed, 1 failed
+   final: 1 routing statements held twice in a net dropped from build/rxeq/orfs/results/asap7/rxeq/base/6_final.def
+   ok    rxeq/gds/doubled  0 shapes doubled (limit none)
+
 Clean sign-off run of commit bfe8b80 (not released)
 ---------------------------------------------------
 

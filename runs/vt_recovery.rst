@@ -21,6 +21,13 @@ repeat until one swaps nothing. The stage then extracts again on the fill
 that the new cells get, undoes any swap that this takes under the margin,
 and writes ``5_5_vt.odb`` and ``5_2_route.odb`` for fill.
 
+Since commit a173a35 the stage swaps and judges setup in mode func, with
+``scan_en`` held at 0 as sign-off and the project's flat timing hold it
+there, and judges hold, slew and load both there and with ``scan_en`` free,
+as the layout's constraints leave it (the shift paths into the scan inputs
+are timed only then). Mode shift's 10 ns clock keeps its setup out of reach
+of any swap. Why, and what it changed, is in "Setup in mode func" below.
+
 Cells on clock nets (tree buffers, clock gates, the top's trunk and delay
 cells) keep their flavor, because the top's insertion has 0.1 ps to its limit
 and the tree was balanced on their delays. Registers can be swapped. The only
@@ -52,8 +59,9 @@ tiles' views. The first trial of the stage, described below, swapped tile port
 registers as well.
 
 After the second extraction the stage also undoes swaps on paths that fall
-under the floor, and on the clock nets of those paths' registers. Hold may
-fall by 0.05 ps at most: in the first run with the port paths left out, the
+under the floor, on the loads of those paths' nets (since commit a173a35)
+and on the clock nets of those paths' registers. Hold may fall by 0.05 ps at
+most: in the first run with the port paths left out, the
 tile's fast hold read 6.253 ps after the new fill against 6.254 ps before the
 swaps, on paths that no swap touched, and the stage stopped.
 
@@ -70,21 +78,64 @@ build, four threads; the same stage runs in ``make signoff``)::
 Against the first trial below, the tile keeps 634 more LVT cells (18.0%
 against 15.1%) and 5.8 uW more leakage at SS (67.0 against 61.2 uW).
 
-The top in the clean run of bfe8b80
------------------------------------
+Setup in mode func
+------------------
 
-On the top, the stage swapped 12,269 cells (LVT 45.4% to 19.3%, leakage at
-SS 998 to 897 uW with the SRAMs) and kept setup at +4.9 ps in its own timing,
-which times the tiles by their views. The project's flat timing of that
-layout, with the tiles as netlists and their parasitics, then missed by
-4.8 ps at SS in mode func on ``u_tone/u_cordic/a_stage[1][15]`` (-4.2 and
--1.5 ps on two more CORDIC ends). These paths lie in the top alone, from a
-CORDIC register that the stage made RVT, through cells of both flavors; the
-flat timing puts their launching clock at 559.2 ps and the capturing one at
-476.5 ps, so the 15 ps that the stage kept through them in its own timing do
-not hold flat. Sign-off's timer gives the block +5.7 ps. So the stage's
-margin at the top does not cover what its timing leaves out; this is listed
-in ``signoff/pending`` and no attempt at it has been made yet.
+In the clean run of bfe8b80 the stage swapped 12,269 cells of the top (LVT
+45.4% to 19.3%, leakage at SS 998 to 897 uW with the SRAMs) and kept setup at
++4.9 ps by its own timing. The project's flat timing of that layout then
+missed by 4.8 ps at SS in mode func on ``u_tone/u_cordic/a_stage[1][15]``
+(-4.2 and -1.5 ps on two more CORDIC ends), while sign-off's timer gave the
+same path +18.7 ps.
+
+The cause is not the tiles' views: the path lies in the top alone, from
+``u_tone/u_cordic/y_stage[0][18]``, and the router's timer gives it -4.8 ps
+with the top's own database and sign-off's parasitics too, with one corner
+loaded or two. What moves it is mode func's case analysis. With
+``set_case_analysis 0`` on ``scan_en``, as sign-off and the flat timing read
+the functional constraints, the router's timer adds a delay for inputs of one
+gate that switch together (``report_dcalc`` of the MAJx2 ``remap61516`` on
+this path: "Inputs that switch together: delay 8.00"), and the path reads
+-4.8 ps. With ``scan_en`` free, as the layout's constraints leave it so that
+the shift paths get hold repair, the same session gives +18.1 ps and no such
+delay. Sign-off's timer adds none in either case. The stage had therefore kept
+its 15 ps on timing that left this delay out. The router's timer treating
+inputs that carry one signal as switching together was seen before, on
+sign-off's parasitics ("Timer correlation on the routed top", section
+"Whole design").
+
+The stage now judges setup with ``scan_en`` held at 0. Three trials on the
+repair stage's database of the clean run of bfe8b80 (scratch checkout, four
+threads) led to the rule as committed:
+
+- Judging setup in both modes stopped the stage in the first trial: with
+  ``scan_en`` free, the worst setup, on ``u_tone/u_slots/product_re[1][11]``,
+  fell from 4.90 to 4.75 ps, under its floor, through swaps on no cell of its
+  path. Undoing the swaps on the loads of the path's nets as well, in the
+  second, took it to 4.69 ps, and the stage stopped again. With ``scan_en``
+  free that timing is not sign-off's (mode func holds ``scan_en`` at 0, mode
+  shift times the shift paths at 10 ns), so the floor with ``scan_en`` free
+  now holds hold, slew and load only.
+- With that rule, in the third, the stage swapped 12,255 cells (LVT 45.4% to
+  19.3%, leakage at SS 998 to 898 uW), setup in mode func 3.6 ps before and
+  3.8 ps after, hold +24.0 ps at SS and +8.4 ps at FF as before. The flat
+  timing on the flow's extraction (``make LEVEL=rxeq flat-timing`` outside
+  ``make signoff``) puts ``a_stage[1][15]`` at +3.8 ps, against -4.8 ps on
+  the same extraction of bfe8b80's layout.
+
+Weakness seen on the way: on the flow's extraction rather than sign-off's,
+the flat timing of both layouts misses by 27.9 ps at SS on the soft-value
+output ``soft_data[74]`` (-25.4 ps on ``soft_data[75]``). The budget counts
+from the register whose clock arrival lies nearest the mean, which moves with
+the extraction (``runs/port_buffers.rst``, "Weakness found: the soft-value
+outputs"); ``make signoff`` runs the flat timing on sign-off's extraction,
+where those outputs keep +6.7 ps.
+
+On the tile the stage gives the same DEF, byte for byte, as before the
+change. In the clean ``make signoff`` of commit 9029b52 (``runs/release.rst``)
+the top's stage wrote the same database as this trial, and the flat timing
+with sign-off's extraction passed at +3.8 ps at SS in mode func, on
+``a_stage[1][15]``; sign-off's timer gave the top +5.5 ps.
 
 Results of the first trial
 --------------------------
