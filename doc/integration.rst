@@ -14,6 +14,16 @@ sign-off run of commit 22d1bd0 and signs them off at both levels
 (``runs/release.rst``). Version 1.0 (commit 92e3f20) was released before the
 block was signed off.
 
+Version 1.1 carries a fault of the fabric side: a word write cut by a fabric
+reset (``hresetn`` falling in its data phase) can land with what
+``ahb_wdata`` holds at the first ``hclk`` edge of the reset, which a master in
+reset no longer drives for the write: data that no software wrote, in a
+coefficient, ``NCO_FREQ``, ``FRAME_STEP``, ``MU``, ``CTRL`` or
+``CAP_CTRL``. Commit 2d3f424 mends it, and the README says which later
+commit of main is built and judged with the mend. Until a release carries it,
+software should write the compute side's settings again after any fabric
+reset that can cut a write.
+
 ``make handoff`` builds every view of the block and the tile from the final
 layouts of one checkout into ``build/handoff/``, with a manifest that gives
 each file's level, corner or mode, checksum, source and commit.

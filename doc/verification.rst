@@ -336,7 +336,10 @@ commit bfe8b80 (``runs/release.rst``), whose RTL and testbench are those of
 runs (24 items each), coverage (100% of lines and branches) and mutants (tile
 29 of 30 and 18 of 20 caught, block 30 of 30 and 20 of 20), the scan shift
 through every chain and the reset from X of the tile, of the block and of the
-RTL at ``TAPS`` 2, 3 and 4 all pass.
+RTL at ``TAPS`` 2, 3 and 4 all pass. The same holds, with the same item
+counts and figures, in the clean ``make signoff`` of commit 9029b52, whose RTL
+and testbench are also those of 2d3f424 and whose layouts differ from
+bfe8b80's only in the top's threshold voltages and one routing statement.
 
 .. list-table::
    :header-rows: 1

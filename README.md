@@ -9,54 +9,41 @@ two levels: the hardened tile `rxeq_tile`, placed eight times in slot order, and
 the top `rxeq`, which holds the tone path, the delay-match buffer, the update
 engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
-![Routed top of the clean run of commit bfe8b80: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
+![Routed top of the clean run of commit 9029b52: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
 
-**Status: version 1.1 (commit 8d33a86) is signed off. Both levels pass the
-sign-off command (SIGNOFF PASS) and its release bars, and every check of the
-project's but two, which are listed: the top's global route leaves 17 tracks
-of overflow against none, and the hand-off's constraints timed in OpenSTA
-differ from the flow's own timing by 4.8 ps on the AHB-Lite inputs at SS,
-against 2 ps. Figures from the release run of 1.1 (`runs/release.rst`).
-Version 1.1 carries a fault that main mends but has not yet signed off: a
-write cut by a fabric reset in its data phase can land with data that no
-master wrote (below).**
-Both levels are routed and streamed to GDS at full size (`TAPS` = 4). The tile
-(28 checks) and the top (30 checks: setup, hold, port skew, slew, static IR
-drop, DRC, LVS, equivalence, gate-level runs, coverage and mutants among
-them) pass, and so do the project's flat timing, clock, threshold-voltage,
-latency and Liberty checks, the scan shift through all eight chains and the
-resets from X. The hand-off holds stand-alone constraints for each mode and
-corner, Liberty views of both modes and a GDS equal to the one that sign-off
-reads (`runs/handoff_constraints.rst`). Thin but met: the top's clock
-insertion at SS is 594.9 ps, 0.1 ps inside its 595 ps limit; the flat timing
-keeps 1.1 ps on the soft-value output `soft_data[54]`, whose path runs over
-314 um of wire through repair cells under tile 3 to a port 2 um from its
-tile's pin; the drop on VSS keeps 0.12 points of the top's 1.4%. With the
-port budgets given as numbers, as the hand-off's constraints give them, the
-soft values miss their 400 ps budget by 21.9 ps at SS.
+**Status: main at commit 9029b52 is signed off; version 1.1 (commit 8d33a86)
+is still the latest release.** In a clean `make signoff` of 9029b52
+(`runs/release.rst`) both levels pass the sign-off command (SIGNOFF PASS, 28
+checks on the tile and 30 on the top) and its release bars, and every check of
+the project's but one, which is listed in `signoff/pending`: the top's global
+route leaves 11 tracks of overflow against none. The scan shift through all
+eight chains, the resets from X and the hand-off's checks pass. Version 1.1
+carries a fault of the fabric side that 9029b52 mends: a write cut by a fabric
+reset in its data phase can land with data that no master wrote
+(`doc/integration.rst`, Views).
 
-**Main after version 1.1 is not signed off.** Commit bfe8b80 mends the
-fabric side so that `req` rises only while `hresetn` is high (a write cut by a
-fabric reset no longer lands with data that no master wrote; the bench's
-master now drops its write data in reset, and every run passes at `TAPS` 2, 3
-and 4), adds the threshold-voltage stage with the tile's port paths left as
-they are, repairs hold before setup on the top's global routes, and delays the
-clock of a register that the routed repair rounds leave short. Its clean
-`make signoff` (`runs/release.rst`): the tile passes the sign-off command
-(SIGNOFF PASS) with its release bars and every check of the project's; the
-top passes every check of the sign-off command but its record of figures,
-which still held version 1.1's cell area and wire length; recorded again from
-the same layout, it passes (SIGNOFF PASS, 29 checks), and so do its release
-bars (SIGNOFF PASS, 30 checks). It passes every project
-check but two, which
-are listed in `signoff/pending`: the flat timing misses by 4.8 ps at SS on
-top-level CORDIC paths whose cells the top's threshold-voltage stage made RVT
-by its own timing, and global route leaves 11 tracks of overflow. The
-hand-off's GDS check also fails on one shape held twice on M3. Figures of
-that run: top setup +5.7 ps at SS, hold +8.4 ps at FF, insertion 589.8 ps at
-SS, port skew 33.2 ps, IR 1.27%; tile LVT share 18.0% and leakage at SS
-67.0 uW (95.1 before the stage); the soft values under the hand-off's numbers
-miss their 400 ps budget by 20.2 ps at SS.
+Both levels are routed and streamed to GDS at full size (`TAPS` = 4). Against
+version 1.1, main raises the fabric side's `req` only while `hresetn` is high
+(the bench's master drops its write data in reset, and every run passes at
+`TAPS` 2, 3 and 4), adds a threshold-voltage stage that swaps LVT cells to RVT
+where setup in mode func keeps 15 ps and leaves the tile's port paths as they
+are, repairs hold before setup on the top's global routes, delays the clock of
+a register that the routed repair rounds leave short, and drops a routing
+statement that the router wrote twice before the GDS is streamed. Figures of
+the clean run of 9029b52: top setup +5.5 ps at SS in sign-off and +3.8 ps in
+the flat timing, hold +8.4 ps at FF; tile setup +18.4 ps; LVT share 18.0% on
+the tile and 19.3% on the top, leakage at SS 67.0 uW and 898 uW (95.1 and
+998 before the stage). Thin but met: the worst data-pin slew at SS is
+317.7 ps against 320 ps, the top's clock insertion at SS is 589.8 ps against
+595 ps, and the flat timing keeps 3.8 ps on a CORDIC path of the top. With
+the port budgets given as numbers, as the hand-off's constraints give them,
+the soft values miss their 400 ps budget by 20.2 ps at SS
+(`runs/handoff_constraints.rst`).
+
+Version 1.1 passed the sign-off command and its release bars at both levels,
+and every check of the project's but two, which were listed: 17 tracks of
+global-route overflow, and the hand-off's constraints timed in OpenSTA 4.8 ps
+apart from the flow's own timing on the AHB-Lite inputs at SS, against 2 ps.
 
 Trial patches kept outside the flow apply to the layout scripts of the commits
 that their records name: `runs/clock_rules.patch` and
@@ -68,26 +55,26 @@ that their records name: `runs/clock_rules.patch` and
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, release run of 1.1, commit 8d33a86 |
-| Compute clock at SS, tile | 888.889 ps | WNS +20.5 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, release run of 1.1, commit 8d33a86 |
-| Compute clock at SS, top | 888.889 ps | WNS +5.6 ps routed, hold +27.3 / +6.5 ps at SS / FF | top sign-off, release run of 1.1, commit 8d33a86 |
-| Flat timing, top | 0 ps at SS, TT, FF | setup +1.1 ps, hold +5.5 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks`, release run of 1.1, commit 8d33a86 |
-| Tile utilization | 58% | 57.70% after placement | tile flow, release run of 1.1, commit 8d33a86 |
-| Top utilization | 53% | 54.30% after placement | top flow, release run of 1.1, commit 8d33a86 |
+| Throughput | 8 symbols a cycle | 8.0 (bench workload) | top sign-off bench, clean run of 9029b52 |
+| Compute clock at SS, tile | 888.889 ps | WNS +18.4 ps routed, hold +13.2 / +5.6 ps at SS / FF | tile sign-off, clean run of 9029b52 |
+| Compute clock at SS, top | 888.889 ps | WNS +5.5 ps routed, hold +24.0 / +8.4 ps at SS / FF | top sign-off, clean run of 9029b52 |
+| Flat timing, top | 0 ps at SS, TT, FF | setup +3.8 ps, hold +8.4 ps (worst of both modes and three corners) | `make LEVEL=rxeq checks` in `make signoff`, clean run of 9029b52 |
+| Tile utilization | 58% | 57.70% after placement | tile flow, clean run of 9029b52 |
+| Top utilization | 53% | 54.25% after placement | top flow, clean run of 9029b52 |
 | Cells, tile / block as placed | about 26,000 / 225,000 | 22,005 / 220,587 | `runs/trial_synthesis.rst`, commit 4bf406d |
-| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, release run of 1.1, commit 8d33a86 |
-| Tile clock insertion, skew | 350 ps, 80 ps | 186.7 ps at SS, skew 11.9 ps | `make LEVEL=rxeq_tile checks`, release run of 1.1, commit 8d33a86 |
-| Block insertion, skew | 595 ps, 100 ps | 594.9 ps at SS (0.1 ps margin), skew 81.4 / 61.1 / 54.7 ps at SS / TT / FF | `make LEVEL=rxeq checks`, release run of 1.1, commit 8d33a86 |
-| Port skew, block | 44.4 ps | 34.1 / 25.8 / 23.0 ps at SS / TT / FF | top sign-off, release run of 1.1, commit 8d33a86 |
-| Static IR drop, tile share | 0.6% | 0.41% | tile sign-off, release run of 1.1, commit 8d33a86 |
-| Static IR drop, top share | 1.4% | 1.157% VDD, 1.2753% VSS | top sign-off, release run of 1.1, commit 8d33a86 |
-| Slew, data pins | 320 ps | no pin over at SS, TT or FF (worst 294.8 ps at SS) | top sign-off, release run of 1.1, commit 8d33a86 |
-| Top routing | no overflow, no violations | 17 tracks of overflow at global route (open: `rxeq/route/overflow` fails, listed), no violations after detailed route, DRC and LVS pass | top flow and sign-off, release run of 1.1, commit 8d33a86 |
-| Liberty views against the layout | 10 ps | tile 0.5 ps; block 3.7 ps, functional and shift views | `make checks`, release run of 1.1, commit 8d33a86 |
-| Hand-off constraints against the flow's timing | 2 ps a port group | tile 0.43 ps; block 0.56 ps, but 4.80 ps on the AHB-Lite inputs and 2.43 ps on the resets at SS (open: `rxeq/handoff_sdc`, listed) | `make checks`, release run of 1.1, commit 8d33a86 |
-| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks`, release run of 1.1, commit 8d33a86 |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off, release run of 1.1, commit 8d33a86 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off, release run of 1.1, commit 8d33a86 |
+| Latency, delay buffer read to soft port | 15 cycles | 13 (9 + `TAPS`) | `make checks`, clean run of 9029b52 |
+| Tile clock insertion, skew | 350 ps, 80 ps | 186.7 ps at SS, skew 11.9 ps | `make LEVEL=rxeq_tile checks`, clean run of 9029b52 |
+| Block insertion, skew | 595 ps, 100 ps | 589.8 ps at SS, skew 81.0 / 57.0 / 50.4 ps at SS / TT / FF | `make LEVEL=rxeq checks`, clean run of 9029b52 |
+| Port skew, block | 44.4 ps | 33.2 / 26.5 / 23.9 ps at SS / TT / FF | top sign-off, clean run of 9029b52 |
+| Static IR drop, tile share | 0.6% | 0.411% | tile sign-off, clean run of 9029b52 |
+| Static IR drop, top share | 1.4% | 1.2654% VDD, 1.2663% VSS | top sign-off, clean run of 9029b52 |
+| Slew, data pins | 320 ps | no pin over at SS, TT or FF (worst 317.7 ps at SS) | top sign-off, clean run of 9029b52 |
+| Top routing | no overflow, no violations | 11 tracks of overflow at global route (open: `rxeq/route/overflow` fails, listed), no violations after detailed route, DRC and LVS pass | top flow and sign-off, clean run of 9029b52 |
+| Liberty views against the layout | 10 ps | tile 0.5 ps; block 3.2 ps, functional and shift views | `make checks`, clean run of 9029b52 |
+| Hand-off constraints against the flow's timing | 2 ps a port group | tile 0.42 ps; block 0.88 ps | `make checks`, clean run of 9029b52 |
+| SLVT share | 25% | 0% on both levels (LVT and RVT only) | `make checks`, clean run of 9029b52 |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels (one unreachable clamp excluded) | tile and top sign-off, clean run of 9029b52 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 90%; block 100%, 100% | tile and top sign-off, clean run of 9029b52 |
 
 ## Building and testing
 
@@ -142,6 +129,10 @@ since the platform gives them as abstracts only.
 - The integration notes give the clock reference, the stand-alone constraints
   and how the project's own timing of the outputs differs from them, and the
   lines that scope the crossings and `rst_n` to the block's instance.
+- Version 1.1 carries the fabric-reset fault described under Status. Main
+  mends it, and its clean `make signoff` and `make handoff` at commit 9029b52,
+  with both release bars passing, are in `runs/release.rst`; no version has
+  been released from it.
 
 ## Release 1.0
 
@@ -183,7 +174,7 @@ global-route overflow stay as above.
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records
-- [runs/release.rst](runs/release.rst): the release runs of versions 1.1 and 1.0
+- [runs/release.rst](runs/release.rst): the release runs of versions 1.1 and 1.0, and the clean sign-off runs of main since
 - [runs/straps_signoff.rst](runs/straps_signoff.rst): the clean sign-off run with the tiles' straps
 - [runs/port_buffers.rst](runs/port_buffers.rst): the inputs' buffers at their pins and the clean sign-off run of commit 5d50114
 - [runs/route_overflow.rst](runs/route_overflow.rst): the global-route overflow, its check, the attempts at it and the clean sign-off run of commit 22d1bd0
