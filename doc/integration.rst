@@ -10,9 +10,13 @@ Views
 -----
 
 Version 1.1 is commit 8d33a86. It keeps the routed layouts of the clean
-sign-off run of commit 22d1bd0 and signs them off at both levels
-(``runs/release.rst``). Version 1.0 (commit 92e3f20) was released before the
-block was signed off.
+sign-off run of commit 22d1bd0 (``runs/release.rst``) and is not signed off:
+it passed the sign-off command and its release bars at both levels, and two
+checks of the project's are listed in its ``signoff/pending``: the top's
+global-route overflow (17 tracks against none) and the hand-off constraints'
+gap to the flow's timing on the AHB-Lite inputs and the resets at SS (4.80
+and 2.43 ps against 2 ps). Version 1.0 (commit 92e3f20) was released not
+signed off either.
 
 Version 1.1 carries a fault of the fabric side: a word write cut by a fabric
 reset (``hresetn`` falling in its data phase) can land with what

@@ -399,9 +399,9 @@ Requests on one resource
        ``CAP_RDDATA`` that reached ``c1 + 2`` before the reset was seen has
        stepped ``CAP_RDADDR``, unless a capture refused it.
    * - A transfer right after ``hresetn`` rises
-     - Accepted at the first ``hclk`` edge at which ``hresetn`` is high. It may
-       wait up to one ``hclk`` cycle longer than usual while the handshake
-       returns to idle.
+     - Accepted at the first ``hclk`` edge at which ``hresetn`` is high. Its
+       ``req`` rises at ``a + 1`` or ``a + 2`` while the handshake returns to
+       idle, and the later steps follow the crossing table from that edge.
    * - Accesses after ``rst_n`` falls
      - With ``j`` the first ``hclk`` edge after the third ``clk`` edge that
        follows the fall of ``rst_n``, ``STATUS`` reads 1 and compute-side

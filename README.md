@@ -11,16 +11,16 @@ engine, the capture buffer and the AHB-Lite slave with five SRAMs.
 
 ![Routed top of the clean run of commit 9029b52: west region with the SRAMs, tiles 0 to 7 under the power grid, north and south bands](runs/rxeq_route.png)
 
-**Status: main at commit 9029b52 is signed off; version 1.1 (commit 8d33a86)
-is still the latest release.** In a clean `make signoff` of 9029b52
-(`runs/release.rst`) both levels pass the sign-off command (SIGNOFF PASS, 28
-checks on the tile and 30 on the top) and its release bars, and every check of
-the project's but one, which is listed in `signoff/pending`: the top's global
-route leaves 11 tracks of overflow against none. The scan shift through all
-eight chains, the resets from X and the hand-off's checks pass. Version 1.1
-carries a fault of the fabric side that 9029b52 mends: a write cut by a fabric
-reset in its data phase can land with data that no master wrote
-(`doc/integration.rst`, Views).
+**Status: Main at commit 9029b52 is not signed off: both levels pass the
+sign-off command and its release bars, and every check of the project's passes
+but the top's global-route overflow (11 tracks against none), which is listed
+in `signoff/pending`. Version 1.1 (commit 8d33a86) is still the latest
+release.** In the clean `make signoff` of 9029b52 (`runs/release.rst`) the
+sign-off command gives SIGNOFF PASS with 28 checks on the tile and 30 on the
+top. The scan shift through all eight chains, the resets from X and the
+hand-off's checks pass. Version 1.1 carries a fault of the fabric side that
+9029b52 mends: a write cut by a fabric reset in its data phase can land with
+data that no master wrote (`doc/integration.rst`, Views).
 
 Both levels are routed and streamed to GDS at full size (`TAPS` = 4). Against
 version 1.1, main raises the fabric side's `req` only while `hresetn` is high
@@ -48,8 +48,9 @@ apart from the flow's own timing on the AHB-Lite inputs at SS, against 2 ps.
 Trial patches kept outside the flow apply to the layout scripts of the commits
 that their records name: `runs/clock_rules.patch` and
 `runs/hold_margin_cts.patch` to 615c343, `runs/soft_buffers.patch` to ca5c2aa,
-`runs/tile_grid.patch` to 7ca4b06. The hold-first repair of
-`runs/grt_repair.patch` is in the flow since 2f141f2.
+`runs/tile_grid.patch` to 7ca4b06. The hold-first repair of the former
+`runs/grt_repair.patch` (in the tree up to 8448048) is in the flow since
+2f141f2.
 
 ## Targets and results
 
@@ -111,14 +112,15 @@ ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout and Python 3.
 ## Release 1.1
 
 Version 1.1 is commit 8d33a86. It keeps the routed layouts of commit 22d1bd0,
-byte for byte in their DEFs, and is signed off by the sign-off command at both
-levels, with `signoff run --release` passing at both. `make signoff` and
-`make handoff` were run from a clean checkout with an empty build folder
-(`runs/release.rst`). The hand-off (38 files with a manifest) adds to 1.0's
-views the stand-alone constraints of each mode and corner, Liberty views of the
-shift mode, and a GDS that holds each library cell once and equals the one
-that sign-off's DRC and LVS read. The SRAM cells in the block's GDS are empty,
-since the platform gives them as abstracts only.
+byte for byte in their DEFs, and is not signed off: it passed the sign-off
+command at both levels, with `signoff run --release` passing at both, and two
+checks of the project's are listed (the overflow and the hand-off constraints'
+gap, below). `make signoff` and `make handoff` were run from a clean checkout
+with an empty build folder (`runs/release.rst`). The hand-off (38 files with a
+manifest) adds to 1.0's views the stand-alone constraints of each mode and
+corner, Liberty views of the shift mode, and a GDS that holds each library cell
+once and equals the one that sign-off's DRC and LVS read. The SRAM cells in the
+block's GDS are empty, since the platform gives them as abstracts only.
 
 - Listed misses, in `signoff/pending`: the top's global-route overflow (17
   tracks, against none; the north band's wires fill 53 to 82% of its
